@@ -633,14 +633,14 @@ def command_timing(arguments):
     if accepts is not None and len(accepts) != len(requests):
         raise SystemExit("error: --accept needs one edge for each request")
     timings = schedule([len(item.groups) for item in translations], accepts)
-    print("tag  accept  P1  P2  load  overflow  groups (mask@issue/valid)")
+    print(f"{'tag':>3}  {'accept':>6}  {'P1':>6}  {'P2':>6}  {'load':>6}  {'overflow':<10}  groups (mask@issue/valid)")
     for request, item, timing in zip(requests, translations, timings):
         groups = " ".join(
             f"{group.mask:04x}@{issue}/{valid}" for group, issue, valid in zip(item.groups, timing.issue, timing.valid)
         )
         print(
-            f"{request.tag:3d}  {timing.accept:6d}  {timing.key_form:2d}  {timing.match:2d}  {timing.load:4d}"
-            f"  {item.overflow_count:2d}@{timing.overflow_edge:<5d}  {groups or '-'}"
+            f"{request.tag:3d}  {timing.accept:6d}  {timing.key_form:6d}  {timing.match:6d}  {timing.load:6d}"
+            f"  {item.overflow_count:2d}@{timing.overflow_edge:<7d}  {groups or '-'}"
         )
     return 0
 
