@@ -135,7 +135,8 @@ Request and group ports
 The request port is a valid and ready handshake. ``req_ready`` comes from a
 register, so one more request can be taken in the cycle after ``req_ready``
 falls. The port holds that request in its skid slot. A request with an empty
-``req_mask`` is accepted and returns no group.
+``req_mask`` is accepted and returns no group. It takes one grouper cycle, in
+which no group is issued.
 
 Each request is split into groups, one for each distinct key among its active
 lanes. The groups of a request are formed in order of their lowest lane: the
@@ -268,14 +269,20 @@ Offset      Name                Access  Contents
 ==========  ==================  ======  ===================================================================
 
 The counters wrap at 2\ :sup:`32`, are cleared by a core reset, and ignore writes.
-Unused bits read as zero.
+Unused bits read as zero. A core reset clears every ``DESC_CFG`` and ``DESC_BASE``,
+so every descriptor starts invalid with zero shifts, in the top's table and in
+every partition's shadow table.
 
 A write to ``DESC_CFG``, ``DESC_BASE`` or ``CTRL`` is applied only when the block
 is quiet. The top raises ``ctl_hold`` to every partition and stops granting new
 walks to the pending-walk table. It then waits until every partition reports
 ``stat_quiet`` and the pending-walk table is empty, updates its table and the
 partitions' shadow tables (or starts the sweep and waits for its end), and
-lowers ``ctl_hold``. The AHB write completes after that. The round trip of the
+lowers ``ctl_hold``. A write to ``DESC_BASE`` also sweeps both caches after the
+update, because the cache tags hold the descriptor index and not its base, so
+lines cached under the old base must not answer under the new one. A write to
+``DESC_CFG`` alone needs no sweep: a line is found by descriptor index and key,
+and its contents depend only on the key and the base. The AHB write completes after that. The round trip of the
 control and status stages is at most 10 cycles, so the top disregards
 ``stat_quiet`` for 16 cycles after it raises ``ctl_hold``. Every request that
 was accepted before the hold is finished under the old descriptor, and every
