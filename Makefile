@@ -1,0 +1,27 @@
+# Anqing-STT build
+
+SHELL := /bin/bash
+BUILD ?= build
+export BUILD
+
+.PHONY: all ci bench mutants model early check lint
+
+all: ci
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+# check the RTL and bench against the locked limits
+bench:
+	signoff run signoff/anqing_stt.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/anqing_stt.toml --only mutants --out $(BUILD)/signoff/mutants
+
+# run the protocol models (outside CI)
+model:
+	bash model/murphi/run.sh
+
+# run the reference model's own tests
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
