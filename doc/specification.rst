@@ -1,0 +1,1000 @@
+Anqing-STT specification
+========================
+
+Anqing-STT translates the tile coordinates of GPU lane requests into frame
+numbers. It is built in ASAP7 for 1.0 GHz and serves eight SMs through eight
+copies of one partition, placed in two rows on either side of a shared top.
+A partition takes a request of 16 lanes, forms a 24-bit tile key for each
+active lane, groups the lanes that share a key and returns one group per cycle,
+in request order, with the frame and resident bit of its tile. Each group is
+looked up in the partition's leaf cache. A group that misses waits in the
+partition's replay queue while the top walks a two-level table in L2 over
+AXI4. Software writes the 16 tile descriptors over AHB-Lite.
+
+The ports, data formats, registers and the outcome of colliding requests are
+given in the interface description, which this document does not repeat. The
+slow corner is SS at 0.63 V and 100 C, the fast corner is FF, and TT is the
+typical corner, used for power.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 20 34
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Partition
+     - ``stt_part``
+     - ``u_part0`` to ``u_part7``
+     - 23,000
+     - 6 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``
+   * - Top
+     - ``anqing_stt``
+     - one
+     - 16,000 of its own
+     - none
+
+Partitions 0 to 3 form the north row from west to east, and partitions 4 to 7
+the south row. SM ``n`` connects to partition ``n``. Columns are counted from
+the west, so column ``c`` holds partitions ``c`` and ``c + 4``.
+
+The partition's ports carry the prefixes ``req_``, ``grp_`` and ``scan_``, and
+the top's ports ``smN_req_``, ``smN_grp_``, ``axi_``, ``ahb_`` and ``scan_``.
+Shared sizes are in the package ``stt_pkg``. The RTL names kit cells only inside
+five wrappers: ``stt_sram_256x64``, ``stt_sram_128x64``, ``stt_clock_gate``
+(an ICG cell), ``stt_sync`` (a two-flop synchronizer) and ``stt_reset_sync``.
+
+Each level is signed off for the base revision (configurations ``stt_part`` and
+``anqing_stt``) and for the ECO revision (``stt_part-eco`` and
+``anqing_stt-eco``), against the specification's limits.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 12 38
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Logic
+   * - ``core_clk``
+     - 1.000 ns
+     - 10.0 ns
+     - 30 ps
+     - 8 ps
+     - the partitions and the top, the AXI4 master included
+   * - ``fab_clk``
+     - 2.500 ns
+     - 10.0 ns
+     - 75 ps
+     - 8 ps
+     - the AHB-Lite slave and the fab half of the register bridge
+
+In mode ``func`` the two clocks are asynchronous. The only paths between them
+belong to the register bridge. Its request, acknowledge and status flags pass
+through ``stt_sync``, and its address, direction and data come from holding
+registers that stay stable while the request is up. The SDC cuts these paths
+for hold and bounds them to 1.0 ns, ignoring clock latency. This bound is safe
+because the far side uses a held value no earlier than two edges of its clock
+after the request could first be sampled, which leaves at least one full
+``core_clk`` period of margin.
+
+Resets
+~~~~~~
+
+The reset inputs are ``core_rst_n`` and ``fab_rst_n``, both active low.
+``core_rst_n`` is also ``ARESETn`` of the AXI4 interface. ``fab_rst_n`` is the raw reset request of the
+fab domain. Each is asserted asynchronously and released through
+``stt_reset_sync`` in its domain. The synchronized fab reset leaves the
+block as ``ahb_hresetn``, which is the AHB-Lite bus's ``HRESETn``, so that the
+bus master and the slave leave reset on the same ``fab_clk`` edge and the first
+address phase after reset is taken.
+
+The top carries the synchronized core reset to the partitions through
+registered stages in the spine. A partition therefore sees a synchronous reset
+on its ``core_rst_n`` pin. All other registers use a synchronous reset, because
+ASAP7 has no scan flop with an asynchronous reset. Data registers that a valid
+bit qualifies have no reset, and control state has one.
+
+A core reset while the fab domain runs has these effects:
+
+* The partitions, the arbiter, the pending-walk table and the walker restart
+  empty. Groups in flight are lost.
+* L2 resets its side of the AXI4 interface with the core, so no read beat from
+  before the reset reaches the walker after it and the ARIDs can be reused at
+  once.
+* The counters, the descriptor table and the partitions' shadow tables are
+  cleared. All descriptors are then invalid until software writes them again.
+* ``req_ready`` stays low during the reset and during the 256-cycle sweep that
+  starts when the reset ends. The sweep clears all leaf tags and directory
+  entries, because the macros have no reset.
+* The AHB slave keeps running. While the core domain is in reset (a flag
+  synchronized into the fab domain), any access except one to ``ID`` gets an
+  ERROR response, and an access whose bridge operation is in flight when the
+  core reset arrives ends with ERROR.
+* After the reset, the core half of the bridge acts on no request until it has
+  seen the request low, to avoid taking a request left high from before the
+  reset a second time.
+
+A fab reset while the core domain runs has these effects:
+
+* The core domain runs on, and traffic on the lane ports and AXI4 continues.
+* The AHB slave and the fab half of the bridge restart. The bridge's holding
+  registers have no reset and the fab reset drops only the request, so a
+  register write in flight is applied whole or not at all.
+* After the reset, the fab half runs a clear handshake before it raises any new
+  request. It waits until the core half reports, through a synchronizer, that it
+  sees the request low and has no operation running. New AHB accesses are held
+  in wait states until then.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 16 32
+
+   * - Mode
+     - Clocks
+     - ``scan_mode``
+     - ``scan_en``
+     - Relation of the clocks
+   * - ``func``
+     - 1.0 GHz and 400 MHz
+     - 0 by case analysis
+     - 0 by case analysis
+     - asynchronous
+   * - ``shift``
+     - both 100 MHz
+     - 1 by case analysis
+     - free, timed
+     - one synchronous group
+
+Because ``scan_en`` is left free in ``shift``, the functional paths are timed at
+the shift period too, which covers a capture cycle at 100 MHz.
+
+Partition
+---------
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Stage
+     - Module
+     - Work
+   * - P0
+     - ``stt_req_port``
+     - Registers the request at the pins. ``req_ready`` comes from a flop, so
+       the port has one skid slot.
+   * - P1
+     - ``stt_key_form``
+     - Reads the descriptor's shifts from the shadow table and forms 16 keys,
+       16 overflow flags and the skip flag of an invalid descriptor.
+   * - P2
+     - ``stt_key_match``
+     - Compares the keys of all pairs of active lanes (120 comparators of 24
+       bits) and registers the 16 x 16 match matrix.
+   * - P3
+     - ``stt_grouper``
+     - Runs the grouping loop and issues one group per cycle while it holds a
+       replay credit.
+   * - P4
+     - ``stt_lookup``
+     - Registers the group and drives its set index to the seven macros.
+   * - P5
+     - ``stt_lookup``
+     - Compares four tags, selects the way, decides hit or miss and compares
+       the group's line with an arriving completion.
+   * - P6
+     - ``stt_replay_queue``, ``stt_grp_port``
+     - Sends a hit to the output register when the queue is empty, and queues
+       all other groups.
+
+The hit latency counts edges from the one that accepts a request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - The request is accepted into the P0 register.
+   * - 1
+     - P1 loads the keys and flags.
+   * - 2
+     - P2 loads the match matrix.
+   * - 3
+     - The grouper loads the matrix and presents the first group during the
+       next cycle.
+   * - 4
+     - P4 loads the group and drives the macro addresses.
+   * - 5
+     - The macros read. P5 compares during the next cycle.
+   * - 6
+     - The output register loads and ``grp_valid`` rises.
+
+A request that hits therefore shows its first group 6 cycles after acceptance.
+The specification's limit is 8 cycles, which leaves 2 cycles for a register
+stage if the floorplan needs one.
+
+Grouping loop
+~~~~~~~~~~~~~
+
+The reference behaviour is stated in the customer's requirements, section Known
+risks. In each cycle the lowest ungrouped lane's key is broadcast to 16
+comparators and the lanes that match are cleared. Built that way, the loop
+would hold a 24-bit broadcast across the lane datapath and the comparators.
+P2 makes all the comparisons one cycle earlier. The loop in P3 then holds only
+three steps:
+
+#. Pick the lowest lane of the remaining-lane mask (a 16-bit priority pick).
+#. Select that lane's row of the matrix (a 16-way select). The row is the
+   group mask.
+#. Clear the row's lanes from the remaining-lane mask.
+
+Because key equality is transitive, no lane of the selected row can have left
+in an earlier group. The row is therefore the same mask that the broadcast would
+give, and the group sequence matches the reference cycle by cycle. The loop's
+registers are the remaining-lane mask and the matrix. It is about a dozen gate
+levels (estimate), well inside one cycle. It needs no multicycle path and no
+timing exception.
+
+The grouper loads the next request's matrix from P2 at the same edge at which
+it issues the last group of the current request, so a stream of one-group
+requests still gives one group per cycle. A request with an empty mask is
+loaded and gives no group. The grouper issues no group in a cycle in which
+``lookup_stall`` is high or it holds no replay credit.
+
+P3 is placed as one fenced cluster in the middle of the lane datapath. The loop
+reaches across the datapath only at a load, and the load enable drives the
+clock gates of the P2 register instead of its flops. The loop must keep 150 ps
+of setup slack at the slow corner after routing, for the ECO.
+
+Leaf and directory caches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 16 36
+
+   * - Array
+     - Macros
+     - Kit cell
+     - Size (um)
+     - Row
+   * - Leaf data
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - one way's line (two leaf entries of 32 bits)
+   * - Leaf tags
+     - 2
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - the tags of two ways (ways 0 and 1, then 2 and 3)
+   * - Directory
+     - 1
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - one directory entry
+
+The leaf cache has 256 sets of four ways, indexed by ``key[8:1]``, and holds
+2,048 leaf entries. A tag holds the valid bit, the descriptor and
+``key[23:9]``, 20 bits in all, and a tag row uses 40 of its 64 bits. The
+directory cache is direct mapped by ``key[15:9]`` and holds a valid bit, the tag
+``{descriptor, key[23:16]}`` and the 28-bit leaf-table page. On a leaf miss
+with a directory hit, the walk request carries that page and the walker reads
+one level only.
+
+A macro's read data is valid only in the cycle right after a read with its
+chip enable high. No stage that uses read data may therefore stall.
+
+Fills
+~~~~~
+
+Walks, merges, completions and fills work on lines. A line is the descriptor
+and ``key[23:1]``, because one leaf read returns both entries of a line. The
+partition takes a completion in any cycle and does not push back.
+
+A fill reads both tag rows of its set in one cycle and writes in the next. It
+writes the data row of the chosen way, and the tag row that holds that way with
+the other way's tag written back unchanged, because the macros have no bit
+mask. Lookups stall for those two cycles. The way is chosen in this order:
+
+#. a way that already holds the line, so that a set never holds a line twice,
+#. an invalid way,
+#. the way named by the partition's round-robin pointer.
+
+The fill buffer has two entries. When it is full, a new fill is dropped, which
+costs only a later miss, since the waiting groups take their result from the
+completion itself. A lookup that read the tags before a pending fill was written
+takes its result from the fill buffer. A completion with ``walk_done_error``
+fills neither cache. A completion with ``walk_done_dir_fill`` also fills the
+directory cache.
+
+Replay queue
+~~~~~~~~~~~~
+
+The replay queue holds ``REPLAY_DEPTH`` entries, 16 by default. You can set it
+between 8 and 24 once the first synthesis shows its cost. Groups leave the
+partition in the order in which they were formed.
+
+The grouper starts with ``REPLAY_DEPTH`` credits and spends one for each group
+that it issues, which keeps an entry free for each group in P4 to P6. One
+credit returns in a cycle in which the queue head leaves for the output
+register, or a hit bypasses the queue into it. The bypass is taken only when the
+queue is empty and the output register is free. A hit that finds the queue
+occupied enters it already resolved. When the grouper has no credit, it stops.
+
+Every miss enters the queue as a waiting entry. Its walk-unsent bit is set,
+unless an older waiting entry has the same descriptor and line. Walk requests
+leave from the queue, oldest unsent entry first, whenever ``walk_req_ready``
+allows, and the payload is held while the request waits. P5 never waits for the
+walk port, because the macro read data that it compares is valid for one cycle
+only.
+
+A completion resolves every waiting entry of its descriptor and line, an entry
+written in the same cycle included, and clears the entry's walk-unsent bit. It
+is also compared with the groups in P4 and P5, which take its result and send no
+walk. The head leaves when it is resolved and the output register is free. A
+completion that resolves nothing only fills the cache.
+
+A miss holds the head for the round trip of its walk, about 21 cycles with an
+L2 that answers in 8 (estimate). The throughput target of one group per cycle is
+therefore measured over hits, and the rate at a stated miss rate is recorded.
+
+Invalid descriptors
+~~~~~~~~~~~~~~~~~~~
+
+A request whose descriptor is not valid is grouped as usual. Its groups carry
+the skip flag, are neither looked up nor walked, and return frame zero, not
+resident, in their place in the order. They count as neither hit nor miss. The
+ECO revision reuses this path.
+
+Drain and control
+~~~~~~~~~~~~~~~~~
+
+``stat_quiet`` is high only after ``ctl_hold`` has arrived and these are empty:
+the request port (its register and its skid slot), P1, P2, the grouper, P4, P5,
+the replay queue and the fill buffer. In addition no completion may be arriving
+and no sweep running. A group held in the output register does not count,
+because it is resolved. ``ctl_desc_we`` writes one entry of the shadow table.
+``ctl_inval`` starts the 256-cycle sweep of both caches, and the same sweep
+starts when a core reset ends.
+
+Top
+---
+
+Walk arbiter
+~~~~~~~~~~~~
+
+The arbiter takes one walk request per cycle from the eight partitions in two
+stages. Each column has a 2:1 round-robin stage with a two-entry skid buffer in
+the spine beside it. The skid buffer registers the request with its requester
+before it travels west, and gives the partitions a ready signal from a flop.
+This follows the pipelined links of the reference paper on the configurable AXI
+switch fabric, section III.C, which place buffers between switch nodes and move
+decoding into them. A 4:1 round-robin stage at the walker takes one of the four
+columns.
+
+The 4:1 stage grants only while the free entries of the pending-walk table
+outnumber the grants that have not yet reached its compare. A granted request
+therefore always finds an entry, whether it then merges or allocates.
+
+Pending-walk table and walker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending-walk table (PWT) has 16 entries. In the cycle after a grant, the
+winner's line is compared with all 16 entries. A match merges the request by
+setting the partition's bit in the entry's requester mask. Otherwise the request
+allocates a free entry. An entry whose completion leaves in the same cycle takes
+no merge, and the request allocates a new entry.
+
+The walker issues at most one AR per cycle. ARID is the PWT index, each read
+is one 64-bit beat, and R beats return in any order. A directory read returns
+the leaf-table page and is followed by the leaf read, which returns both
+entries of the line. A request with ``walk_req_dir_hit`` needs only the leaf
+read. An error response on either read completes the walk as frame zero, not
+resident, with the error bit set, and is counted. A directory entry that is not
+valid completes the same way, with the error bit set but not counted.
+
+An entry is held for the L2 latency plus about 4 cycles of overhead (allocation,
+AR, return and completion, estimate). Sixteen entries then sustain one new walk per cycle
+with an L2 latency of up to 12 cycles. The walk target is measured for one-level
+walks with an L2 that answers in 8 cycles. A two-level walk needs two reads, so
+that kind peaks at half a walk per cycle, and its rate is recorded only, as is
+the rate with a slower L2.
+
+Completion bus
+~~~~~~~~~~~~~~
+
+A completion carries the descriptor, the line, the 64-bit line data, the
+directory-fill bit, the leaf-table page, the error bit and one valid bit for
+each partition, taken from the requester mask. The routing thus travels with
+the data, as in the packet-switched node of the reference paper, section
+III.B, and unlike its in-order return queues, which would not suit R beats that
+return in any order.
+
+The bus runs east along the spine through one register stage for each column,
+so a partition in column ``c`` receives a completion ``c + 1`` cycles after it
+leaves the walker. Descriptor updates, holds and sweeps travel through the same
+stages, and the partitions see them in the order in which the top issued them.
+
+Descriptor updates
+~~~~~~~~~~~~~~~~~~
+
+A write to ``DESC_CFG``, ``DESC_BASE`` or ``CTRL`` is applied only when the
+block is quiet:
+
+#. The top raises ``ctl_hold`` to the eight partitions.
+#. It ignores ``stat_quiet`` for 16 cycles.
+#. It waits until all eight partitions report ``stat_quiet`` and the PWT is
+   empty. Walks of requests accepted before the hold are still granted, since
+   the partitions can empty their queues only through them.
+#. It updates its table and the shadow tables, or starts the sweep and
+   waits, after another 16 cycles, for all eight ``stat_quiet`` again.
+#. It lowers ``ctl_hold``, and the AHB write completes.
+
+The round trip through the control and status stages takes at most 10 cycles.
+The 16-cycle wait exceeds it by 6 cycles, so a quiet bit left in the status
+stages from an earlier hold can never be taken for a new one.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The AHB-Lite slave and its half of the register bridge run on ``fab_clk`` at
+the west end of the spine. The slave answers ``ID`` itself. The other
+registers live in the core domain and are reached through a four-phase request
+and acknowledge handshake, which costs each access a few wait states. The core
+half answers with the read data, the acknowledge and an error flag. The counters
+in the register block add up the partitions' status pulses.
+
+Scan and clock gating
+---------------------
+
+Each partition has two scan chains of about 2,700 flops each (5,400 flops,
+estimate). The top's flops are split into 16 segments. Top chain ``2n``
+runs from ``scan_in[2n]`` through top segment ``2n`` and then partition
+``n``'s chain 0 to ``scan_out[2n]``, and chain ``2n+1`` likewise through
+segment ``2n+1`` and partition ``n``'s chain 1. Flops are swapped for scan
+flops after the floorplan, and the chains are stitched by location after a
+first global placement. No chain ends on the first stage of a synchronizer.
+
+The ``fab_clk`` flops stand at the head of their top segment. A lock-up latch
+(``DLLx1``, clocked by ``fab_clk`` and transparent while it is low) stands
+before the first ``core_clk`` flop. A bit launched on a rising edge passes the
+latch only when ``fab_clk`` falls, 5 ns later in ``shift``, so the next flop
+cannot take it on the same rising edge even if the ``core_clk`` tree is late.
+The hold margin is half a shift period less the skew between the two trees, and
+setup has the other half. The ``shift`` SDC defines both clocks as one
+synchronous group so that hold is checked across them. In ``func`` this path
+ends at a scan input that ``scan_en`` deselects.
+
+Wide data registers are clocked through ``stt_clock_gate``: the P0 request and
+skid registers, the P1 and P2 registers, the grouper's matrix and keys, the
+replay queue's entries and the shadow table. The enable is the register's load
+and the test enable is ``scan_en``, which lets the gated registers shift. In
+RTL the scan ports stand at both levels with ``scan_out`` driven low, and
+``scan_mode`` drives nothing.
+
+Floorplan
+---------
+
+The figures below rest on the cell estimates. They are planned until the first
+synthesis, which sets the partition's area and hence its outline.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is sized at 52% utilization, counting standard cells and macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Basis
+     - Area (um2)
+   * - Scan flops
+     - 5,400 x 0.365 (``SDFHx1``, 1.35 x 0.27 um)
+     - 1,970
+   * - Other cells
+     - 17,600 x 0.11
+     - 1,936
+   * - Leaf macros
+     - 6 x 16.72 x 42.0 = 6 x 702.24
+     - 4,213
+   * - Directory macro
+     - 16.72 x 21.6
+     - 361
+   * - Cells and macros
+     -
+     - 8,481
+   * - Core at 52%
+     - 8,481 / 0.52
+     - 16,310
+
+The core is planned as 138 x 118 um (16,284 um2, 52.1%). The standard cells
+then fill 3,906 / (16,284 - 4,575) = 33% of the area beside the macros.
+
+In its own frame the partition has its lane edge to the north and its inner
+edge, facing the spine, to the south. The north row is placed R0 and the south
+row MX. Each lane edge then lies on the die edge.
+
+Macro row
+~~~~~~~~~
+
+The seven macros stand in one row along the inner edge, 42 um deep. The six
+``fakeram_256x64`` form three facing pairs, each sharing a pin channel of 5 um
+(the left macro MY, the right one R0). The directory macro stands at the west
+end with its pins facing the first pair's back across a separate channel. The
+row is 7 x 16.72 + 4 x 5 = 137.04 um long, which leaves about 1 um of the
+138 um core. The partition can therefore not become narrower than about 137 um,
+and an area change from the first synthesis is taken from its height.
+
+A channel carries the pins of two macros, 2 x 139 = 278 pins on M4 along
+42 um, of which 150 are inputs. Each macro input needs about 50 ps of hold
+fixing at each corner, about five hold buffers (estimate). Five ``HB1xp67`` cells
+(0.216 x 0.27 um) for each of the 150 inputs take 44 um2, or 21% of the
+channel's 210 um2, which leaves the rest for the pin escapes.
+
+The lookup compare and the replay queue sit above the macro row. Key formation
+and matching sit along the lane edge, lane by lane, with the grouper's fence in
+the middle.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The counts below are taken from the port table of the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Group
+     - Pins
+     - Edge
+     - Layers
+   * - Request (``req_*``)
+     - 798
+     - lane edge, full width
+     - M3 and M5
+   * - Group (``grp_*``)
+     - 55
+     - lane edge, full width
+     - M3 and M5
+   * - Walk request (``walk_req_*``)
+     - 58
+     - inner edge, middle 60%
+     - M5
+   * - Completion (``walk_done_*``)
+     - 122
+     - inner edge, middle 60%
+     - M5
+   * - Control (``ctl_*``)
+     - 20
+     - inner edge, middle 60%
+     - M5
+   * - Status (``stat_*``)
+     - 8
+     - inner edge, middle 60%
+     - M5
+   * - Scan (``scan_*``)
+     - 6
+     - inner edge, middle 60%
+     - M5
+   * - Clock and reset
+     - 2
+     - inner edge, middle 60%
+     - M5
+
+The 853 lane pins spread over 138 um, about 6.2 pins per um. Alternating
+between M3 and M5, each layer carries one pin in 0.32 um, about one in seven
+M5 tracks. The 216 spine pins take the middle 60% of the inner edge, 82.8 um,
+one pin in 0.38 um. They use M5 because the macro row below them blocks M1
+to M4. Keeping them out of the outer 20% on each side also keeps them clear of
+the process monitor's keep-out, which lies beside the outer 19 um of the inner
+edges of partitions 2 and 3.
+
+Spine
+~~~~~
+
+The spine runs the full width of the die between the rows. Its height is set by
+routing, because the partitions block M1 to M6 and the spine's horizontal buses
+can use only M2, M4 and M6 within it. The buses below are counted from the
+interface description. The widest section lies between the west-end logic and
+column 0, where all the buses pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 16 20
+
+   * - Bus
+     - Width
+     - Copies
+     - Signals
+   * - Walk request of a column (valid, ready, descriptor, line, directory hit,
+       leaf page, requester)
+     - 59
+     - 4
+     - 236
+   * - Completion (descriptor, line, data, directory fill, leaf page, error,
+       valid for each partition)
+     - 129
+     - 1
+     - 129
+   * - Control (hold, descriptor write, index, data, invalidate)
+     - 20
+     - 1
+     - 20
+   * - Status of a partition (overflow count, hit, miss, quiet)
+     - 8
+     - 8
+     - 64
+   * - Scan chains of a partition (two in, two out)
+     - 4
+     - 8
+     - 32
+   * - ``scan_en``, ``scan_mode``, partition reset
+     - 3
+     - 1
+     - 3
+   * - Total
+     -
+     -
+     - 484
+
+M4 has 20.8 tracks per um (0.048 um pitch) and M6 has 15.6 (0.064 um). With 60%
+of them usable beside power straps, vias and pin access, the spine has about 22
+tracks per um. M2 is left to the top's cells. The widest section needs
+484 / 22 = 22.0 um. The spine is planned at 25 um, which gives 550 tracks and
+66 to spare.
+
+The process monitor's keep-out is 40 um along the spine and 8 um across,
+against the north row and centred on the channel between columns 2 and 3. It
+holds no cells and no routing on M1 to M6. Beside it runs a corridor of
+25 - 8 = 17 um, which gives 374 tracks. Column 3 needs 235 signals past the
+keep-out: its walk request (59), the completion (129), the control bus (20),
+the status (16) and scan chains (8) of partitions 3 and 7, and the three shared
+nets. They take 10.7 um, which leaves about 6 um of the corridor.
+
+Die
+~~~
+
+The channels between the partitions of a row are 2 um. A strip of standard-cell
+rows, 2 um tall, runs along the north and the south die edge, outside the
+partitions. The strips hold one buffer for each of the top's 8 x 853 = 6,824
+lane ports, next to its pin. These ``BUFx2`` cells take 497 um2, 22% of the
+two strips.
+
+The die is 4 x 138 + 3 x 2 = 558 um wide, planned as 560 um with 1 um at each
+end, and 2 x 118 + 25 + 2 x 2 = 265 um tall. The aspect ratio is 2.1:1. The
+planned positions, in um from the die's south-west corner, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Object
+     - x
+     - y
+   * - South strip
+     - 0 to 560
+     - 0 to 2
+   * - Partition ``c + 4`` (south row)
+     - 1 + 140c to 139 + 140c
+     - 2 to 120
+   * - Spine
+     - 0 to 560
+     - 120 to 145
+   * - Partition ``c`` (north row)
+     - 1 + 140c to 139 + 140c
+     - 145 to 263
+   * - North strip
+     - 0 to 560
+     - 263 to 265
+   * - Keep-out
+     - 400 to 440
+     - 137 to 145
+   * - AXI4, AHB-Lite, clock, reset and scan pins
+     - west edge
+     - 120 to 145
+
+The west-end pins are 139 for AXI4, 94 for AHB-Lite, 4 for clocks and resets
+and 34 for scan, 271 in all. On alternate tracks of M4 and M6, the 25 um of
+the spine's west end gives 455 places, of which they take 60%.
+
+Top placement
+~~~~~~~~~~~~~
+
+The top's 16,000 cells are about 2,400 um2 (estimate). They are placed in
+regions held at the requirement's starting utilization of 58%, about
+4,140 um2 in all. The walker, the PWT, the AXI4 master, the AHB-Lite slave,
+the register block and the reset synchronizers sit at the west end beside
+their pins. The arbiter and completion stages of each column sit beside it. The
+rest of the spine is routing channel under a partial placement blockage.
+
+Over the whole spine and the channels, 560 x 25 - 320 + 3 x 2 x 118 x 2 =
+15,096 um2, the same cells give 16% utilization, and 17% when the strips and
+their buffers are added. The floorplan script reports both figures, the
+regions' against 58% and the whole spine's as routing sets it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Signals
+     - Power
+   * - Partition
+     - M1 to M6
+     - rails on M1 and M2, straps on M5 and M6
+   * - Top
+     - M1 to M7, M7 only over the partitions and the keep-out
+     - M7 straps onto the partitions' M6, a mesh on M8 and M9
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's grid reaches M6. The top joins it with M7 straps and carries
+a mesh on M8 and M9, fed at bump positions that sign-off takes as the
+power sources. The specification's limit of 3% static drop per rail is shared
+between the levels, since their drops add: 0.75% in the partition and 2.25% at
+the top.
+
+The split follows the macro powers (3.0 mW for each 256x64 and 2.0 mW for the
+128x64, estimates). A partition draws 6 x 3.0 + 2.0 = 20 mW of SRAM power,
+28.6 mA at 0.7 V, in a row of 137 x 42 um, which is 3.5 W/mm2. A partition's
+grid carries only this current, over the few micrometres between the M7
+landings and the cells. The top's mesh carries the current of all eight
+partitions, 160 mW of SRAM power or 229 mA before the logic is counted, and
+its heaviest load lies along the spine, where the macro rows of both rows meet.
+One column puts 40 mW within 138 x 109 um there, 2.7 W/mm2 including the spine.
+The top therefore takes three quarters of the budget, with wide M8 and M9
+straps and bump sources over the two macro rows.
+
+The kit's technology data give M8 and M9 no resistance, so a drop figure
+computed from the layout can leave out the top's mesh. The first IR run must
+show whether it does.
+
+Clocking
+--------
+
+``core_clk`` enters at the west end. The top's tree runs along the spine to the
+stages of each column and to each partition's clock pin, which stands among the
+spine pins. Each partition builds its own tree, and the top balances its spine
+registers against the insertion delay given in the partition's timing model.
+The macros' clock pins hang on the same tree as the P4 and P5 registers, so the
+read and the compare see little skew and the macro inputs need few hold
+buffers. ``fab_clk`` has a small tree at the west end only. In ``shift`` both
+clocks must arrive in phase from one source.
+
+The completion and control stages are one column apart, 140 um, which a
+buffered wire crosses well within a cycle.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port with a budget is driven from or captured in a flop placed next to
+its pin. A budget counts from the mean clock arrival at those registers. The
+share inside the block is the period less the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 12 24
+
+   * - Ports
+     - Clock
+     - Mode
+     - Outside
+     - Inside
+   * - ``req_*``, ``grp_*``, ``smN_req_*``, ``smN_grp_*``
+     - ``core_clk``
+     - ``func``
+     - 400 ps
+     - 570 ps
+   * - ``axi_*``
+     - ``core_clk``
+     - ``func``
+     - 550 ps
+     - 420 ps
+   * - ``ahb_*``
+     - ``fab_clk``
+     - ``func``
+     - 1.25 ns
+     - 1.175 ns
+   * - ``scan_*``
+     - both
+     - ``shift``
+     - 4.0 ns
+     - 5.93 to 5.97 ns
+
+The lane budgets also apply to the partition, because the SM abuts the
+block at the partition. At the top a lane path also passes the strip buffer and
+2 um of wire, so the partition's lane paths must keep about 20 ps of slack for
+them (estimate).
+
+The raw resets are asynchronous and go only to their reset synchronizers. Like
+the bridge's crossings, they are bounded by a maximum delay instead of a
+budget.
+
+Spine budgets
+~~~~~~~~~~~~~
+
+The spine ports have no budget among the specification's limits. The project
+sets them in the partition's SDC as below. The top drives each spine input of
+a partition from a stage register beside the column, and captures each spine
+output in one. These budgets are planned and are checked by flat timing of the
+routed top with the partitions' parasitics, against 1.0 ns with 30 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 16 14 14
+
+   * - Ports
+     - Direction
+     - Outside (top)
+     - Inside
+     - Total
+   * - ``walk_req_valid``, ``walk_req_desc``, ``walk_req_key``,
+       ``walk_req_dir_hit``, ``walk_req_leaf_base``
+     - out
+     - 550 ps
+     - 420 ps
+     - 970 ps
+   * - ``stat_*``
+     - out
+     - 550 ps
+     - 420 ps
+     - 970 ps
+   * - ``walk_req_ready``
+     - in
+     - 400 ps
+     - 570 ps
+     - 970 ps
+   * - ``walk_done_*``
+     - in
+     - 400 ps
+     - 570 ps
+     - 970 ps
+   * - ``ctl_*``
+     - in
+     - 400 ps
+     - 570 ps
+     - 970 ps
+   * - ``core_rst_n``
+     - in
+     - 400 ps
+     - 570 ps
+     - 970 ps
+
+The partition's outputs leave flops that sit above the macro row, about 50 um
+from their pins (estimate), and 420 ps is ample for them. The top gets the
+larger share of those paths because its wire from a pin to the column's stage
+is up to about 80 um long and ends in the 2:1 stage's input select. The partition's inputs feed
+logic, such as the completion's compare with all queue entries and both lookup
+stages, and the partition gets the larger share of those paths.
+
+ECO
+---
+
+The ECO is a functional change taken after netlist freeze (the customer's
+requirements, section ECO, after netlist freeze). The customer has not approved
+the out-of-range rule for its API, so both revisions ship.
+
+In the base revision, P1 flags a lane whose tile coordinate does not fit its
+8-bit key field. The flags travel with the lanes through P2 into the grouper.
+``stat_overflow`` counts the flagged active lanes of the request that the
+grouper has just loaded, taken from the grouper's copy of the flags, so
+these registers have a real load and stay in the netlist for the ECO.
+Otherwise an overflow lane is grouped and looked up with its truncated key.
+
+In the ECO revision, overflow lanes match each other whatever their keys, and
+match no other lane. Their group is formed when its lowest lane is the lowest
+remaining lane, takes the skip path and returns frame zero, not resident, with
+no lookup and no walk. It counts as neither hit nor miss. The change is about
+120 gates and one flop per partition inside the grouping loop, about one more
+gate level and a broadcast to 16 lanes, estimated at 65 to 100 ps.
+
+These are frozen for the ECO:
+
+* the floorplans, the macros and their placement, and the clock tree,
+* the top's netlist,
+* the RTL and scripts of the base revision, so that the build still produces
+  its database.
+
+At most 300 cells may be added or moved in each partition, and a new flop joins
+an existing clock leaf and scan chain. To make room, each partition holds spare
+gates and two spare flops inside the grouper's fence and beside the lookup
+control, placed after global placement. The base loop keeps 150 ps of setup
+slack at the slow corner after routing.
+
+The ECO is a script on the base revision's routed database. Its RTL and test
+change is a patch that the build applies to a copy of the RTL. Its sign-off
+configurations carry the same limits, a table of the frozen items and their own
+targets.
+
+Verification plan
+-----------------
+
+Nothing in this section has run yet.
+
+A reference model in Python comes before the RTL. For any stream of requests,
+page tables and descriptors it gives the group stream of each partition, with
+the grouping order cycle by cycle, for either revision.
+
+The replay and walk protocol is model-checked in Murphi before its RTL is
+written, at the smallest size at which requests collide (two partitions, two
+queue entries, two PWT entries and two lines). A message model covers the
+partitions, the arbiter, the PWT, the walker and an L2 that returns beats in
+any order, and treats a message that a state does not expect as an error. A
+cycle model covers P4 to P6 with the PWT, with all their tables and only the
+stalls and bypasses given above. Both check ownership, data, order and deadlock.
+The models run outside CI. A model that runs longer than five minutes is cut
+down, and what it leaves out, what it found and what had to be decided to write
+it are added to this section. Each counterexample becomes a testbench run.
+
+One self-checking top-level testbench is written from this specification and
+the interface description by someone other than the RTL's author. It drives
+eight SMs, an AHB-Lite master and an L2 model that returns AXI beats out of
+order, with random latency and back-pressure. It serves both levels and checks
+partition 0 at the partition level. Its workload run prints three figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``group_rate_pct``
+     - groups per cycle and partition over a window of hits, the lowest of the
+       eight, in percent
+     - at least 100
+   * - ``walk_rate_pct``
+     - new walks accepted per cycle at the walker over 1,000 cycles, with every
+       partition missing on distinct lines with directory hits and an L2 that
+       answers in 8 cycles, in percent
+     - at least 100
+   * - ``hit_latency_cycles``
+     - cycles from acceptance to the first group, for a lone request that hits
+     - at most 8
+
+The workload run also records the group rate at a stated miss rate and gives
+the activity for power. Each reset is tested alone, in mid-traffic, with an
+access in the first cycle after it ends. The runs that cover each finding of
+the design review are listed in the design review table.
+
+Sign-off runs at both levels for both revisions. The project's own scripts
+cover the rest: a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, flat timing
+across the hierarchy with the spine budgets above, and each target that the
+sign-off command does not measure. A script in CI holds the placed design and
+the flow's settings to this floorplan (utilization, keep-out, pin sides, macro
+orientation, chains and routing layers).
