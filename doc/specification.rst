@@ -259,7 +259,7 @@ timing exception.
 The grouper loads the next request's matrix from P2 at the same edge at which
 it issues the last group of the current request, so a stream of one-group
 requests still gives one group per cycle. A request with an empty mask is
-loaded and gives no group. The grouper issues no group in a cycle in which
+loaded and takes one grouper cycle, in which no group is issued. The grouper issues no group in a cycle in which
 ``lookup_stall`` is high or it holds no replay credit.
 
 P3 is placed as one fenced cluster in the middle of the lane datapath. The loop
@@ -449,7 +449,10 @@ block is quiet:
    empty. Walks of requests accepted before the hold are still granted, since
    the partitions can empty their queues only through them.
 #. It updates its table and the shadow tables, or starts the sweep and
-   waits, after another 16 cycles, for all eight ``stat_quiet`` again.
+   waits, after another 16 cycles, for all eight ``stat_quiet`` again. A write
+   to ``DESC_BASE`` does both, because a cache tag holds the descriptor index
+   and not its base, and lines cached under the old base must not answer under
+   the new one.
 #. It lowers ``ctl_hold``, and the AHB write completes.
 
 The round trip through the control and status stages takes at most 10 cycles.

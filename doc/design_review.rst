@@ -1,0 +1,242 @@
+Anqing-STT design review
+========================
+
+The plan of Anqing-STT was reviewed before design work, against the customer's
+requirements only. Each finding below was shown with a concrete failing case,
+and the specification carries its fix. Severity is High where the fault loses
+a result, hangs a port or breaks a limit, and Medium where it costs throughput
+or margin. No covering run has been made yet, so every entry in the last column
+is planned. Bench runs are named by their ``test`` argument.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A request of 16 missing lines fills the replay queue in the cycle in
+       which P3 stops, while two or three more groups are already in P4 to P6
+       with no entry, so they are lost and the SM waits forever. A hit could
+       also bypass into an output register still held by ``grp_ready``.
+     - High
+     - P3 issues a group only with a replay credit, and a credit returns when
+       an entry leaves. The bypass needs an empty queue and a free output
+       register.
+     - Planned: ``test=replay_full`` (slow L2, 16 distinct missing lines, more
+       traffic, ``grp_ready`` stalls) and the Murphi cycle model.
+   * - 2
+     - With 15 PWT entries busy, A is granted in cycle t and takes the last
+       entry in t+1, while the arbiter still sees one free and grants B. B
+       finds no entry in t+2 and is lost, and its partition deadlocks.
+     - High
+     - The 4:1 stage grants only while the free entries outnumber the grants
+       not yet compared.
+     - Planned: ``test=pwt_full`` (slow L2 keeping the PWT full) and both Murphi
+       models.
+   * - 3
+     - With in-order release, one miss in 16 groups costs about 7 cycles of a
+       21-cycle round trip, and the rate falls to about 0.64 groups per cycle.
+     - Medium
+     - The one-group-per-cycle target is measured over hits, and the rate at a
+       stated miss rate is recorded. ``REPLAY_DEPTH`` is set after the first
+       synthesis.
+     - Planned: ``test=workload`` (``group_rate_pct``) and
+       ``test=workload_miss`` (recorded rate).
+   * - 4
+     - A two-level walk needs two reads, so at one AR per cycle it peaks at half
+       a walk per cycle. With L2 slower than 12 cycles, even one-level walks fall
+       below one per cycle with 16 entries.
+     - Medium
+     - The walk target holds for one-level walks with an 8-cycle L2. Two-level
+       walks and a slow L2 are recorded only.
+     - Planned: ``test=workload`` (``walk_rate_pct``), ``test=walk_two_level``
+       and ``test=walk_slow_l2`` (40-cycle L2, recorded).
+   * - 5
+     - Keys 0x000100 and 0x000101 share a line but were walked twice and filled
+       into two ways of one set. A group that read the tags between a
+       completion and its fill missed and walked again.
+     - Medium
+     - Walks, merges and completions match on the line. Completions are
+       compared with the groups in P4 and P5, and a fill rewrites a way that
+       already holds its line.
+     - Planned: ``test=tile_edge``, which checks at the AXI port that no line is
+       read twice while a read of it is outstanding, and an RTL assertion that
+       no set holds a line twice.
+   * - 6
+     - A walk issued under the old table base returns after a descriptor write
+       and an invalidation and fills the swept cache with the old frame. A
+       partition that gets the new shape later than the walker forms keys with
+       it against the old base.
+     - High
+     - Descriptor writes and invalidations are applied only when the block is
+       quiet: hold, drain the partitions and the PWT, update, sweep, release.
+     - Planned: ``test=desc_update`` (rewrite and invalidate in mid-traffic with
+       a slow L2, later results checked against the new table).
+   * - 7
+     - After a core reset alone with 16 reads outstanding, the first new walk
+       reuses ARID 0 and takes the old read's beat. A fab reset during a bridge
+       write clears address and data while the core side may still capture
+       them.
+     - High
+     - ``core_rst_n`` is the AXI interface's ``ARESETn``, so L2 resets with the
+       core. The bridge's holding registers have no reset, and a fab reset drops
+       only the request.
+     - Planned: ``test=reset_core`` and ``test=reset_fab``, each in mid-traffic
+       with an access in the first cycle after the reset.
+   * - 8
+     - A directory read that returned SLVERR filled the directory cache with
+       undefined data, and a later miss under that entry returned a wrong
+       resident frame.
+     - High
+     - Completions carry an error bit. An error completion resolves its groups
+       as frame zero, not resident, and fills neither cache.
+     - Planned: ``test=axi_error`` (error responses on directory and leaf reads,
+       then accesses under the same directory entry).
+   * - 9
+     - The macros have no reset. After a core reset a lookup hits a tag from
+       before it, and after power-up X tags reach control outputs in four-state
+       simulation.
+     - High
+     - A sweep of both caches starts when a core reset ends, and ``req_ready``
+       stays low until it finishes.
+     - Planned: ``test=reset_core`` with new tables after the reset, and the
+       four-state reset simulation.
+   * - 10
+     - The widest section of the spine carries about 500 signals, which need
+       23 um at 22 tracks per um, against the 20 um planned. Column 3 needs about
+       250 signals past the keep-out.
+     - High
+     - The spine is 25 um tall, which leaves a 17 um corridor beside the
+       keep-out. The specification counts 484 signals (22.0 um) and 235 past
+       the keep-out (10.7 um).
+     - Planned: global route of the top with no overflow, and its congestion
+       map in the run records.
+   * - 11
+     - 5,400 scan flops take 1,970 um2, which leaves 0.081 um2 for each other
+       cell, below the smallest gate. Macro channels of 3.2 um cannot carry
+       280 pins and the hold buffers.
+     - Medium
+     - The partition is planned at 138 x 118 um with 5 um macro channels, and
+       is sized again from the first synthesis.
+     - Planned: placement of ``stt_part`` at 52% with its macro row, and its
+       global route with no overflow.
+   * - 12
+     - A grouping loop spread over the 130 um lane datapath adds about 190 ps
+       of wire to about 700 ps of logic and register overhead. The ECO adds 65
+       to 100 ps after the floorplan is frozen.
+     - Medium
+     - P3 is one fenced cluster in the middle of the datapath, its loop holds
+       only the mask and the matrix, and it keeps 150 ps of slack after routing.
+       The ECO spares sit inside the fence.
+     - Planned: slow-corner slack of the loop after placement and after
+       routing, reported alone in the run records.
+   * - 13
+     - The 20 mW of SRAM in each partition lies in a band beside the spine, near
+       3 W/mm2. The top's drop there was estimated at 2.4 to 4.9%, against a
+       2.0% share.
+     - Medium
+     - The drop is split as 0.75% in the partition and 2.25% at the top, with
+       bump sources and wide M8 and M9 straps over the band.
+     - Planned: the sign-off IR drop at both levels.
+   * - 14
+     - Over the spine and channels, the top's 2,400 um2 of cells are far below
+       58% utilization, because routing sets the spine's height.
+     - Medium
+     - 58% is held in the top's placement regions, and the utilization over
+       the whole spine is reported with its reason.
+     - Planned: the floorplan script, which reports both figures.
+   * - 15
+     - Each lane port at the top needs a buffer, 6,824 in all, and no
+       rows were left between the die edge and the partitions.
+     - Medium
+     - A strip of rows 2 um tall runs along the north and the south die edge.
+     - Planned: the sign-off electrical check of the top.
+
+Second review of the plan
+-------------------------
+
+These cases came from a second review of the fixed plan, and their fixes were
+adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The drain condition was not defined at the ports. The top raises the
+       hold for a second descriptor write a few cycles after ending the first,
+       takes an empty report still in the status stages, and updates the shadow
+       tables while a request accepted before the hold is in P1.
+     - High
+     - Each partition reports ``stat_quiet`` only after ``ctl_hold`` has
+       arrived and every stage, the queue and the fill buffer are empty. The
+       top ignores it for 16 cycles, longer than the 10-cycle round trip, and
+       then waits for all eight and an empty PWT.
+     - Planned: ``test=desc_update`` with back-to-back writes in mid-traffic.
+   * - 17
+     - A miss in P5 waited for ``walk_req_ready`` while the PWT was full. Held
+       for a second cycle, it compared tags whose macro read data is valid only
+       in the cycle after the read, and a fill in that time could change the
+       set.
+     - High
+     - Every miss enters the replay queue, with a walk-unsent bit unless an
+       older waiting entry has its line. Walks leave from the queue, oldest
+       unsent first, and P5 never waits. A completion clears the bit.
+     - Planned: ``test=pwt_full`` with long ``walk_req_ready`` stalls, and the
+       Murphi cycle model.
+   * - 18
+     - In ``shift`` both clocks run at 100 MHz but were declared asynchronous,
+       so no hold was checked where a ``fab_clk`` flop feeds a ``core_clk``
+       flop on a chain. With the two trees built apart, the later flop can take
+       the new bit on the same edge.
+     - Medium
+     - The ``fab_clk`` flops lead their top segment, a ``DLLx1`` lock-up latch
+       stands before the first ``core_clk`` flop, and the ``shift`` SDC makes
+       both clocks one synchronous group.
+     - Planned: the scan shift simulation through every chain, and hold in
+       ``shift`` at sign-off.
+   * - 19
+     - The overflow flags were counted in P1, so their copies in P2 and the
+       grouper had no load and synthesis removed them. The ECO needs them in
+       the grouping loop and would have to add 32 flops, against one flop
+       allowed.
+     - High
+     - ``stat_overflow`` is taken from the grouper's flags when a request is
+       loaded, so the flags stay in the netlist.
+     - Planned: ``test=overflow`` (``OVERFLOW_COUNT`` at the grouper load), and
+       the ECO revision's sign-off.
+   * - 20
+     - A fab reset fell while the core side still held the acknowledge of a
+       finished write. The reset fab side took that acknowledge for its next
+       request and completed the write on AHB before the core had seen it. An
+       access in flight at a core reset waited for an acknowledge that never
+       came.
+     - High
+     - After a fab reset the fab side raises no request until the core side
+       reports the request low and no operation running, and holds new accesses
+       in wait states. After a core reset the core side waits to see the request
+       low. Accesses other than ``ID`` get ERROR during a core reset, and one in
+       flight when it arrives ends with ERROR.
+     - Planned: ``test=reset_fab`` and ``test=reset_core`` with register
+       accesses across each reset.
+   * - 21
+     - With ``fab_rst_n`` as the bus ``HRESETn``, the master left reset two
+       ``fab_clk`` edges before the slave's synchronizer released it, and the
+       first address phase after reset was ignored.
+     - Medium
+     - The synchronized fab reset leaves the block as ``ahb_hresetn``, the
+       bus's ``HRESETn``, so master and slave leave reset on the same edge.
+     - Planned: ``test=reset_fab`` with an access in the first cycle after
+       the reset.
