@@ -176,7 +176,7 @@ Control and status
 
 The top raises ``ctl_hold`` before it changes a descriptor or sweeps the
 caches. ``stat_quiet`` is high only while ``ctl_hold`` has been high for at least
-one cycle and the skid slot, key formation, matching, the grouper, the lookup
+one cycle and the request port with its skid slot, key formation, matching, the grouper, the lookup
 stages, the replay queue and the fill buffer are all empty, no completion is
 arriving and no sweep is running. A group held in the output register does not
 count, since it is already resolved. ``stat_quiet`` falls in the cycle after
@@ -274,8 +274,10 @@ so every descriptor starts invalid with zero shifts, in the top's table and in
 every partition's shadow table.
 
 A write to ``DESC_CFG``, ``DESC_BASE`` or ``CTRL`` is applied only when the block
-is quiet. The top raises ``ctl_hold`` to every partition and stops granting new
-walks to the pending-walk table. It then waits until every partition reports
+is quiet. The top raises ``ctl_hold`` to every partition, which stops accepting
+requests and drains. Walks of requests accepted before the hold are still
+granted and completed, since the partitions can drain only through them. The
+top then waits until every partition reports
 ``stat_quiet`` and the pending-walk table is empty, updates its table and the
 partitions' shadow tables (or starts the sweep and waits for its end), and
 lowers ``ctl_hold``. A write to ``DESC_BASE`` also sweeps both caches after the
