@@ -10,6 +10,7 @@ all: ci
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/anqing_stt.mk
 
 # check the RTL and bench against the locked limits
 bench:
