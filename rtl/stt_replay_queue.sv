@@ -1,0 +1,283 @@
+// Replay queue
+
+module stt_replay_queue
+  import stt_pkg::*;
+#(
+  parameter int REPLAY_DEPTH = 16
+) (
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 in_valid,
+  input  logic                 in_resolved,
+  input  logic [FRAME_W-1:0]   in_frame,
+  input  logic                 in_resident,
+  input  logic                 in_dir_hit,
+  input  logic [PAGE_W-1:0]    in_leaf_base,
+  input  logic [KEY_W-1:0]     in_key,
+  input  logic [DESC_W-1:0]    in_desc,
+  input  logic [LANES-1:0]     in_mask,
+  input  logic [TAG_W-1:0]     in_tag,
+
+  input  logic                 walk_done_valid,
+  input  logic [DESC_W-1:0]    walk_done_desc,
+  input  logic [LINE_W-1:0]    walk_done_key,
+  input  logic [63:0]          walk_done_data,
+  input  logic                 walk_done_error,
+
+  input  logic                 out_ready,
+  output logic                 out_valid,
+  output logic [FRAME_W-1:0]   out_frame,
+  output logic                 out_resident,
+  output logic [LANES-1:0]     out_mask,
+  output logic [TAG_W-1:0]     out_tag,
+  output logic                 credit_return,
+
+  output logic                 walk_req_valid,
+  input  logic                 walk_req_ready,
+  output logic [DESC_W-1:0]    walk_req_desc,
+  output logic [LINE_W-1:0]    walk_req_key,
+  output logic                 walk_req_dir_hit,
+  output logic [PAGE_W-1:0]    walk_req_leaf_base,
+
+  output logic                 queue_empty
+);
+
+  localparam int INDEX_W = $clog2(REPLAY_DEPTH);
+  localparam int COUNT_W = $clog2(REPLAY_DEPTH + 1);
+  localparam int PAYLOAD_W = FRAME_W + 1;
+  localparam logic [INDEX_W-1:0] LAST = INDEX_W'(REPLAY_DEPTH - 1);
+
+  // Return {resident, frame} of a leaf entry, zero when it is not valid
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [PAYLOAD_W-1:0] leaf_result(input logic [31:0] entry);
+    return entry[31] ? {entry[28], entry[FRAME_W-1:0]} : '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [REPLAY_DEPTH-1:0]  entry_valid;
+  logic [REPLAY_DEPTH-1:0]  entry_resolved;
+  logic [REPLAY_DEPTH-1:0]  entry_unsent;
+  logic [DESC_W-1:0]        entry_desc [REPLAY_DEPTH];
+  logic [KEY_W-1:0]         entry_key [REPLAY_DEPTH];
+  logic [LANES-1:0]         entry_mask [REPLAY_DEPTH];
+  logic [TAG_W-1:0]         entry_tag [REPLAY_DEPTH];
+  logic [PAYLOAD_W-1:0]     entry_payload [REPLAY_DEPTH];
+
+  logic [INDEX_W-1:0]       head;
+  logic [INDEX_W-1:0]       tail;
+  logic [COUNT_W-1:0]       count;
+
+  logic                     bypass;
+  logic                     head_leave;
+  logic                     enqueue;
+  logic [PAYLOAD_W-1:0]     in_payload;
+  logic [PAYLOAD_W-1:0]     head_payload;
+  logic [PAYLOAD_W-1:0]     done_even;
+  logic [PAYLOAD_W-1:0]     done_odd;
+  logic [REPLAY_DEPTH-1:0]  same_line_waiting;
+  logic [REPLAY_DEPTH-1:0]  done_match;
+  logic                     walk_needed;
+
+  logic [REPLAY_DEPTH-1:0]  from_head;
+  logic [REPLAY_DEPTH-1:0]  unsent_ahead;
+  logic [REPLAY_DEPTH-1:0]  unsent_candidates;
+  logic [REPLAY_DEPTH-1:0]  walk_pick;
+  logic                     walk_load;
+  logic [DESC_W-1:0]        pick_desc;
+  logic [LINE_W-1:0]        pick_line;
+  logic [PAYLOAD_W-1:0]     pick_payload;
+
+  // Decide between bypass and queue
+  assign queue_empty = (count == '0);
+  assign bypass = queue_empty & in_valid & in_resolved & out_ready;
+  assign head_leave = ~queue_empty & entry_resolved[head] & out_ready;
+  assign enqueue = in_valid & ~bypass;
+
+  // A waiting entry keeps its walk fields where a resolved one keeps its
+  // result, since it needs only one of the two at a time.
+  assign in_payload = in_resolved ? {in_resident, in_frame} : {in_dir_hit, in_leaf_base};
+
+  // Feed the group port
+  assign head_payload = entry_payload[head];
+  assign out_valid = bypass | head_leave;
+  assign out_frame = queue_empty ? in_frame : head_payload[FRAME_W-1:0];
+  assign out_resident = queue_empty ? in_resident : head_payload[FRAME_W];
+  assign out_mask = queue_empty ? in_mask : entry_mask[head];
+  assign out_tag = queue_empty ? in_tag : entry_tag[head];
+
+  // Return a credit for each group that leaves
+  // The pulse is registered to keep this path out of the grouping loop.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= out_valid;
+    end
+  end
+
+  // Compare lines
+  assign done_even = walk_done_error ? '0 : leaf_result(walk_done_data[31:0]);
+  assign done_odd = walk_done_error ? '0 : leaf_result(walk_done_data[63:32]);
+
+  for (genvar index = 0; index < REPLAY_DEPTH; index++) begin : g_compare
+    logic waiting;
+
+    assign waiting = entry_valid[index] & ~entry_resolved[index];
+    assign same_line_waiting[index] = waiting
+                                    & (entry_desc[index] == in_desc)
+                                    & (entry_key[index][KEY_W-1:1] == in_key[KEY_W-1:1]);
+    assign done_match[index] = walk_done_valid
+                             & waiting
+                             & (entry_desc[index] == walk_done_desc)
+                             & (entry_key[index][KEY_W-1:1] == walk_done_key);
+  end
+
+  assign walk_needed = ~in_resolved & ~|same_line_waiting;
+
+  // Update the entries
+  for (genvar index = 0; index < REPLAY_DEPTH; index++) begin : g_entry
+    logic                  at_tail;
+    logic                  fields_enable;
+    logic                  payload_enable;
+    logic                  fields_clk;
+    logic                  payload_clk;
+    logic [DESC_W-1:0]     desc;
+    logic [KEY_W-1:0]      key;
+    logic [LANES-1:0]      mask;
+    logic [TAG_W-1:0]      tag;
+    logic [PAYLOAD_W-1:0]  payload;
+
+    // Write the tail slot on every lookup, bypassing or not, so the gate
+    // enable stays off the hit path. The slot is marked valid only on enqueue.
+    assign at_tail = (tail == INDEX_W'(index));
+    assign fields_enable = in_valid & at_tail;
+    assign payload_enable = fields_enable | done_match[index];
+
+    stt_clock_gate u_fields_gate (
+      .clk         (core_clk),
+      .enable      (fields_enable),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    stt_clock_gate u_payload_gate (
+      .clk         (core_clk),
+      .enable      (payload_enable),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      desc <= in_desc;
+      key <= in_key;
+      mask <= in_mask;
+      tag <= in_tag;
+    end
+
+    always_ff @(posedge payload_clk) begin
+      if (fields_enable) begin
+        payload <= in_payload;
+      end else begin
+        payload <= key[0] ? done_odd : done_even;
+      end
+    end
+
+    assign entry_desc[index] = desc;
+    assign entry_key[index] = key;
+    assign entry_mask[index] = mask;
+    assign entry_tag[index] = tag;
+    assign entry_payload[index] = payload;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        entry_valid[index] <= 1'b0;
+        entry_resolved[index] <= 1'b0;
+        entry_unsent[index] <= 1'b0;
+      end else if (enqueue && at_tail) begin
+        entry_valid[index] <= 1'b1;
+        entry_resolved[index] <= in_resolved;
+        entry_unsent[index] <= walk_needed;
+      end else begin
+        if (head_leave && head == INDEX_W'(index)) begin
+          entry_valid[index] <= 1'b0;
+        end
+        if (done_match[index]) begin
+          entry_resolved[index] <= 1'b1;
+          entry_unsent[index] <= 1'b0;
+        end
+        if (walk_load && walk_pick[index]) begin
+          entry_unsent[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Move the pointers
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (enqueue) begin
+        tail <= (tail == LAST) ? '0 : tail + 1'b1;
+      end
+      if (head_leave) begin
+        head <= (head == LAST) ? '0 : head + 1'b1;
+      end
+      count <= count + COUNT_W'(enqueue) - COUNT_W'(head_leave);
+    end
+  end
+
+  // Find the oldest unsent walk
+  assign from_head = {REPLAY_DEPTH{1'b1}} << head;
+
+  assign unsent_ahead = entry_unsent & from_head;
+  assign unsent_candidates = |unsent_ahead ? unsent_ahead : entry_unsent;
+  assign walk_pick = unsent_candidates & (~unsent_candidates + 1'b1);
+  assign walk_load = |entry_unsent & (~walk_req_valid | walk_req_ready);
+
+  always_comb begin
+    pick_desc = '0;
+    pick_line = '0;
+    pick_payload = '0;
+    for (int index = 0; index < REPLAY_DEPTH; index++) begin
+      pick_desc = pick_desc | ({DESC_W{walk_pick[index]}} & entry_desc[index]);
+      pick_line = pick_line | ({LINE_W{walk_pick[index]}} & entry_key[index][KEY_W-1:1]);
+      pick_payload = pick_payload | ({PAYLOAD_W{walk_pick[index]}} & entry_payload[index]);
+    end
+  end
+
+  // Hold the walk request until it is taken
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      walk_req_valid <= 1'b0;
+    end else if (walk_load) begin
+      walk_req_valid <= 1'b1;
+    end else if (walk_req_ready) begin
+      walk_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (walk_load) begin
+      walk_req_desc <= pick_desc;
+      walk_req_key <= pick_line;
+      walk_req_dir_hit <= pick_payload[PAGE_W];
+      walk_req_leaf_base <= pick_payload[PAGE_W-1:0];
+    end
+  end
+
+  // Check occupancy
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    enqueue |-> !entry_valid[tail]);
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    count <= COUNT_W'(REPLAY_DEPTH));
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    (entry_unsent & ~(entry_valid & ~entry_resolved)) == '0);
+
+endmodule
