@@ -1,0 +1,78 @@
+// Group output port
+
+module stt_grp_port
+  import stt_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic                core_rst_n,
+
+  input  logic                in_valid,
+  input  logic [FRAME_W-1:0]  in_frame,
+  input  logic                in_resident,
+  input  logic [LANES-1:0]    in_mask,
+  input  logic [TAG_W-1:0]    in_tag,
+  output logic                in_ready,
+
+  output logic                grp_valid,
+  input  logic                grp_ready,
+  output logic [FRAME_W-1:0]  grp_frame,
+  output logic                grp_resident,
+  output logic [LANES-1:0]    grp_mask,
+  output logic [TAG_W-1:0]    grp_tag
+);
+
+  logic                skid_valid;
+  logic [FRAME_W-1:0]  skid_frame;
+  logic                skid_resident;
+  logic [LANES-1:0]    skid_mask;
+  logic [TAG_W-1:0]    skid_tag;
+  logic                out_free;
+
+  // Offer space from a register
+  // grp_ready reaches only the two registers of this port, so the skid slot
+  // takes the group that P6 sends while the output register is held.
+  assign in_ready = ~skid_valid;
+  assign out_free = ~grp_valid | grp_ready;
+
+  // Track the two slots
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      grp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      grp_valid <= skid_valid | in_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid | in_valid;
+    end
+  end
+
+  // Load the output register
+  always_ff @(posedge core_clk) begin
+    if (out_free && skid_valid) begin
+      grp_frame <= skid_frame;
+      grp_resident <= skid_resident;
+      grp_mask <= skid_mask;
+      grp_tag <= skid_tag;
+    end else if (out_free && in_valid) begin
+      grp_frame <= in_frame;
+      grp_resident <= in_resident;
+      grp_mask <= in_mask;
+      grp_tag <= in_tag;
+    end
+  end
+
+  // Load the skid slot
+  always_ff @(posedge core_clk) begin
+    if (in_valid && !out_free) begin
+      skid_frame <= in_frame;
+      skid_resident <= in_resident;
+      skid_mask <= in_mask;
+      skid_tag <= in_tag;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    in_valid |-> in_ready);
+
+endmodule
