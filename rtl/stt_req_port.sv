@@ -30,90 +30,92 @@ module stt_req_port
 );
 
   logic                     accept;
-  logic [1:0]               slot_valid;
-  logic [1:0]               slot_valid_next;
-  logic [1:0]               slot_write;
-  logic [1:0]               slot_read;
-  logic                     write_slot;
-  logic                     read_slot;
+  logic                     head_valid;
+  logic                     skid_valid;
+  logic                     head_load;
+  logic                     skid_load;
+  logic                     skid_valid_next;
+  logic                     head_clk;
+  logic                     skid_clk;
 
-  logic [LANES*COORD_W-1:0] slot_x [2];
-  logic [LANES*COORD_W-1:0] slot_y [2];
-  logic [LANES*COORD_W-1:0] slot_z [2];
-  logic [LANES-1:0]         slot_mask [2];
-  logic [DESC_W-1:0]        slot_desc [2];
-  logic [TAG_W-1:0]         slot_tag [2];
+  logic [LANES*COORD_W-1:0] skid_x;
+  logic [LANES*COORD_W-1:0] skid_y;
+  logic [LANES*COORD_W-1:0] skid_z;
+  logic [LANES-1:0]         skid_mask;
+  logic [DESC_W-1:0]        skid_desc;
+  logic [TAG_W-1:0]         skid_tag;
 
   assign accept = req_valid & req_ready;
 
-  // Capture requests at the pins, alternating between the two slots so
-  // that neither slot is loaded from the other. The slot enables then
-  // depend on the pins alone and not on P1 taking the head.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic                     slot_clk;
-    logic [LANES*COORD_W-1:0] x;
-    logic [LANES*COORD_W-1:0] y;
-    logic [LANES*COORD_W-1:0] z;
-    logic [LANES-1:0]         mask;
-    logic [DESC_W-1:0]        desc;
-    logic [TAG_W-1:0]         tag;
+  // Load the head from the pins, or from the skid slot when it is taken.
+  // The skid slot is always empty when a request is accepted.
+  assign head_load = (p0_take & skid_valid) | (accept & (~head_valid | p0_take));
+  assign skid_load = accept & head_valid & ~p0_take;
 
-    assign slot_write[slot] = accept & (write_slot == 1'(slot));
-    assign slot_read[slot] = p0_take & (read_slot == 1'(slot));
+  stt_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    stt_clock_gate u_slot_gate (
-      .clk         (core_clk),
-      .enable      (slot_write[slot]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      x <= req_x;
-      y <= req_y;
-      z <= req_z;
-      mask <= req_mask;
-      desc <= req_desc;
-      tag <= req_tag;
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      p0_x <= skid_x;
+      p0_y <= skid_y;
+      p0_z <= skid_z;
+      p0_mask <= skid_mask;
+      p0_desc <= skid_desc;
+      p0_tag <= skid_tag;
+    end else begin
+      p0_x <= req_x;
+      p0_y <= req_y;
+      p0_z <= req_z;
+      p0_mask <= req_mask;
+      p0_desc <= req_desc;
+      p0_tag <= req_tag;
     end
-
-    assign slot_x[slot] = x;
-    assign slot_y[slot] = y;
-    assign slot_z[slot] = z;
-    assign slot_mask[slot] = mask;
-    assign slot_desc[slot] = desc;
-    assign slot_tag[slot] = tag;
   end
 
-  // Track the slots and the ready flop
-  assign slot_valid_next = (slot_valid & ~slot_read) | slot_write;
+  // Park a request that arrives while the head waits
+  stt_clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_x <= req_x;
+    skid_y <= req_y;
+    skid_z <= req_z;
+    skid_mask <= req_mask;
+    skid_desc <= req_desc;
+    skid_tag <= req_tag;
+  end
+
+  // Track occupancy and the ready flop
+  assign skid_valid_next = ~p0_take & (skid_valid | (accept & head_valid));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      slot_valid <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
       req_ready <= 1'b0;
     end else begin
-      slot_valid <= slot_valid_next;
-      write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ p0_take;
-      req_ready <= accept_en & ~&slot_valid_next;
+      head_valid <= skid_valid | accept | (head_valid & ~p0_take);
+      skid_valid <= skid_valid_next;
+      req_ready <= accept_en & ~skid_valid_next;
     end
   end
 
-  // Present the older request
-  assign p0_valid = |slot_valid;
-  assign p0_empty = ~|slot_valid;
-  assign p0_x = slot_x[read_slot];
-  assign p0_y = slot_y[read_slot];
-  assign p0_z = slot_z[read_slot];
-  assign p0_mask = slot_mask[read_slot];
-  assign p0_desc = slot_desc[read_slot];
-  assign p0_tag = slot_tag[read_slot];
+  assign p0_valid = head_valid;
+  assign p0_empty = ~head_valid;
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) accept |-> ~&slot_valid);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) accept |-> ~skid_valid);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) p0_take |-> p0_valid);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) p0_take |-> head_valid);
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) skid_valid |-> head_valid);
 
 endmodule
