@@ -136,10 +136,10 @@ module stt_grouper
   assign final_group = ~|remaining;
   assign p2_load = p2_valid & (~busy | (issue & final_group));
 
-  // The group on the outputs is one step ahead of the remaining-lane mask,
-  // so the load decision needs no result of this cycle's pick. The mask is
-  // zero whenever a request loads, so the load leg is ORed in and the loop
-  // itself sees no load select.
+  // The current group sits in registers and the remaining-lane mask already
+  // excludes it, so the load decision needs no result of this cycle's pick.
+  // The mask is zero whenever a request loads, so the load leg is ORed in
+  // and the loop itself sees no load select.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       remaining <= '0;
