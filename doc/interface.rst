@@ -133,8 +133,9 @@ Request and group ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The request port is a valid and ready handshake. ``req_ready`` comes from a
-register, so one more request can be taken in the cycle after ``req_ready``
-falls. The port holds that request in its skid slot. A request with an empty
+register. The port holds a request in its main register and has one skid slot,
+which takes a request accepted in the cycle in which the main register cannot
+pass its own on; ``req_ready`` falls at the next edge. A request with an empty
 ``req_mask`` is accepted and returns no group. It takes one grouper cycle, in
 which no group is issued.
 
@@ -186,8 +187,10 @@ count, since it is already resolved. ``stat_quiet`` falls in the cycle after
 sweep of 256 cycles, which clears every tag of the leaf cache and every entry of
 the directory cache. The same sweep starts by itself when ``core_rst_n`` rises.
 
-``stat_overflow`` gives, in the cycle after a request is loaded into the
-grouper, the number of its active lanes that overflow. ``stat_hit`` and
+``stat_overflow`` gives the number of a request's active lanes that overflow,
+for one cycle. For a lone request accepted at edge 0 and loaded into the grouper
+at edge 3, it is driven from edge 4 to edge 5, and it is zero in every cycle
+that carries no count. ``stat_hit`` and
 ``stat_miss`` pulse once for each group looked up; groups of an invalid
 descriptor count as neither.
 
