@@ -6,6 +6,7 @@ module stt_grp_port
   input  logic                core_clk,
   input  logic                core_rst_n,
 
+  input  logic                in_present,
   input  logic                in_valid,
   input  logic [FRAME_W-1:0]  in_frame,
   input  logic                in_resident,
@@ -29,8 +30,8 @@ module stt_grp_port
   logic                out_free;
 
   // Offer space from a register
-  // grp_ready reaches only the two registers of this port, so the skid slot
-  // takes the group that P6 sends while the output register is held.
+  // grp_ready reaches only the output register and the two valid bits, and
+  // the skid slot takes the group that P6 sends while the output is held.
   assign in_ready = ~skid_valid;
   assign out_free = ~grp_valid | grp_ready;
 
@@ -47,14 +48,17 @@ module stt_grp_port
     end
   end
 
-  // Load the output register
+  // Load the data registers
+  // The data follow in_present, which P6 knows early, and only the valid
+  // bits wait for the late in_valid. Data loaded without a valid group are
+  // never shown as valid.
   always_ff @(posedge core_clk) begin
     if (out_free && skid_valid) begin
       grp_frame <= skid_frame;
       grp_resident <= skid_resident;
       grp_mask <= skid_mask;
       grp_tag <= skid_tag;
-    end else if (out_free && in_valid) begin
+    end else if (out_free && in_present) begin
       grp_frame <= in_frame;
       grp_resident <= in_resident;
       grp_mask <= in_mask;
@@ -62,9 +66,8 @@ module stt_grp_port
     end
   end
 
-  // Load the skid slot
   always_ff @(posedge core_clk) begin
-    if (in_valid && !out_free) begin
+    if (in_present && !skid_valid) begin
       skid_frame <= in_frame;
       skid_resident <= in_resident;
       skid_mask <= in_mask;
@@ -73,6 +76,6 @@ module stt_grp_port
   end
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    in_valid |-> in_ready);
+    in_valid |-> in_ready && in_present);
 
 endmodule

@@ -17,8 +17,11 @@ module stt_lookup
   input  logic                  walk_done_valid,
   input  logic [DESC_W-1:0]     walk_done_desc,
   input  logic [LINE_W-1:0]     walk_done_key,
-  input  logic [63:0]           walk_done_data,
-  input  logic                  walk_done_error,
+  input  logic                  done_valid,
+  input  logic [DESC_W-1:0]     done_desc,
+  input  logic [LINE_W-1:0]     done_line,
+  input  logic [63:0]           done_data,
+  input  logic                  done_error,
 
   output logic [DESC_W-1:0]     probe_desc,
   output logic [LINE_W-1:0]     probe_line,
@@ -54,12 +57,12 @@ module stt_lookup
   output logic [63:0]           dir_wdata,
   input  logic [63:0]           dir_rdata,
 
+  output logic [DESC_W-1:0]     next_desc,
+  output logic [LINE_W-1:0]     next_line,
+
   output logic                  result_valid,
   output logic                  result_resolved,
-  output logic [FRAME_W-1:0]    result_frame,
-  output logic                  result_resident,
-  output logic                  result_dir_hit,
-  output logic [PAGE_W-1:0]     result_leaf_base,
+  output logic [PAGE_W:0]       result_payload,
   output logic [KEY_W-1:0]      result_key,
   output logic [DESC_W-1:0]     result_desc,
   output logic [LANES-1:0]      result_mask,
@@ -117,8 +120,9 @@ module stt_lookup
   logic                    p5_done_match;
   logic [31:0]             done_entry;
   logic [RESULT_W-1:0]     done_result;
-  logic [RESULT_W-1:0]     other_result;
-  logic [RESULT_W-1:0]     final_result;
+  logic                    early_resolved;
+  logic                    dir_hit;
+  logic [RESULT_W-1:0]     early_payload;
 
   logic                    lookup_read;
   logic                    port_free;
@@ -154,15 +158,17 @@ module stt_lookup
     end
   end
 
-  // Compare P4 with the fill buffer and the arriving completion
-  // A group in P4 reads the tags after the fill buffer took this completion
-  // but maybe before the fill is written, so it takes the result from here.
+  // Compare P4 with the fill buffer and the registered completion
+  // The group reads the tags after these fills were taken but maybe before
+  // they are written, so it takes its result from here.
   assign probe_desc = p4_desc;
   assign probe_line = p4_key[KEY_W-1:1];
-  assign p4_done_match = walk_done_valid
-                       & (walk_done_desc == p4_desc)
-                       & (walk_done_key == p4_key[KEY_W-1:1]);
-  assign early_line = p4_done_match ? (walk_done_error ? '0 : walk_done_data) : probe_data;
+  assign next_desc = p4_desc;
+  assign next_line = p4_key[KEY_W-1:1];
+  assign p4_done_match = done_valid
+                       & (done_desc == p4_desc)
+                       & (done_line == p4_key[KEY_W-1:1]);
+  assign early_line = p4_done_match ? (done_error ? '0 : done_data) : probe_data;
   assign early_entry = p4_key[0] ? early_line[63:32] : early_line[31:0];
 
   // Load P5
@@ -174,29 +180,43 @@ module stt_lookup
     end
   end
 
+  // Copy P4 into P5
+  // P4 holds its fields while idle, so P5 needs no enable, which keeps the
+  // fan-out of p4_valid low. The completion at the pins is compared with P4
+  // here because the completion register shows it to P5 in the next cycle.
   always_ff @(posedge core_clk) begin
-    if (p4_valid) begin
-      p5_skip <= p4_skip;
-      p5_key <= p4_key;
-      p5_desc <= p4_desc;
-      p5_mask <= p4_mask;
-      p5_tag <= p4_tag;
-      p5_early_hit <= p4_done_match | probe_hit;
-      p5_early_result <= leaf_result(early_entry);
+    p5_skip <= p4_skip;
+    p5_key <= p4_key;
+    p5_desc <= p4_desc;
+    p5_mask <= p4_mask;
+    p5_tag <= p4_tag;
+    p5_early_hit <= p4_done_match | probe_hit;
+    p5_early_result <= leaf_result(early_entry);
+    p5_done_match <= walk_done_valid
+                   & (walk_done_desc == p4_desc)
+                   & (walk_done_key == p4_key[KEY_W-1:1]);
+  end
+
+  // Load the tag to compare in the cycle after the macros read
+  // The comparators serve the lookup in P5 and the fill's victim search,
+  // which never share a cycle, and a register keeps the operand mux and the
+  // fill buffer's head select off the path from the macros.
+  assign lookup_tag = {1'b1, p4_desc, p4_key[KEY_W-1:SET_W+1]};
+  assign fill_tag = {1'b1, fill_desc, fill_line[LINE_W-1:SET_W]};
+
+  always_ff @(posedge core_clk) begin
+    if (fill_start) begin
+      compare_tag <= fill_tag;
+    end else if (p4_valid) begin
+      compare_tag <= lookup_tag;
     end
   end
 
   // Compare the four tags
-  // The comparators serve the lookup in P5 and the fill's victim search,
-  // which never share a cycle.
   assign way_tag[0] = tag_rdata[TAG_ENTRY_W-1:0];
   assign way_tag[1] = tag_rdata[32+TAG_ENTRY_W-1:32];
   assign way_tag[2] = tag_rdata[64+TAG_ENTRY_W-1:64];
   assign way_tag[3] = tag_rdata[96+TAG_ENTRY_W-1:96];
-
-  assign lookup_tag = {1'b1, p5_desc, p5_key[KEY_W-1:SET_W+1]};
-  assign fill_tag = {1'b1, fill_desc, fill_line[LINE_W-1:SET_W]};
-  assign compare_tag = fill_write ? fill_tag : lookup_tag;
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic [31:0] entry;
@@ -214,22 +234,15 @@ module stt_lookup
   assign cache_hit = |way_match;
 
   // Resolve P5
-  // A completion in this cycle overrides the cache, as it does for a queued group.
-  assign p5_done_match = walk_done_valid
-                       & (walk_done_desc == p5_desc)
-                       & (walk_done_key == p5_key[KEY_W-1:1]);
-  assign done_entry = p5_key[0] ? walk_done_data[63:32] : walk_done_data[31:0];
-  assign done_result = walk_done_error ? '0 : leaf_result(done_entry);
+  // A completion overrides the cache, as it does for a queued group.
+  assign done_entry = p5_key[0] ? done_data[63:32] : done_data[31:0];
+  assign done_result = done_error ? '0 : leaf_result(done_entry);
 
   assign looked_up = p5_valid & ~p5_skip;
   assign take_cache = looked_up & cache_hit & ~p5_done_match;
-  assign other_result = p5_skip ? '0 : (p5_done_match ? done_result : p5_early_result);
-  assign final_result = take_cache ? cache_result : other_result;
-
+  assign early_resolved = p5_skip | p5_done_match | p5_early_hit;
   assign result_valid = p5_valid;
-  assign result_resolved = p5_skip | p5_done_match | p5_early_hit | (looked_up & cache_hit);
-  assign result_frame = final_result[FRAME_W-1:0];
-  assign result_resident = final_result[FRAME_W];
+  assign result_resolved = early_resolved | (looked_up & cache_hit);
   assign result_key = p5_key;
   assign result_desc = p5_desc;
   assign result_mask = p5_mask;
@@ -237,10 +250,18 @@ module stt_lookup
 
   // Check the directory cache
   // Row: [40] valid, [39:36] descriptor, [35:28] key[23:16], [27:0] leaf page
-  assign result_dir_hit = dir_rdata[PAGE_W+8+DESC_W]
-                        & (dir_rdata[PAGE_W+8 +: DESC_W] == p5_desc)
-                        & (dir_rdata[PAGE_W +: 8] == p5_key[KEY_W-1:16]);
-  assign result_leaf_base = dir_rdata[PAGE_W-1:0];
+  assign dir_hit = dir_rdata[PAGE_W+8+DESC_W]
+                 & (dir_rdata[PAGE_W+8 +: DESC_W] == p5_desc)
+                 & (dir_rdata[PAGE_W +: 8] == p5_key[KEY_W-1:16]);
+
+  // Merge the result and the walk fields into one payload
+  // A resolved group carries {resident, frame}, a waiting one {dir_hit,
+  // leaf page}. Only the cache hit selects late, in the last mux.
+  assign early_payload = p5_skip ? '0
+                       : p5_done_match ? done_result
+                       : p5_early_hit ? p5_early_result
+                       : {dir_hit, dir_rdata[PAGE_W-1:0]};
+  assign result_payload = take_cache ? cache_result : early_payload;
 
   assign lookup_hit = looked_up & cache_hit;
   assign lookup_miss = looked_up & ~cache_hit;
@@ -294,16 +315,18 @@ module stt_lookup
 
   // Build the tag row, keeping the other way of the row
   assign victim_row = victim[1] ? tag_rdata[127:64] : tag_rdata[63:0];
-  assign fill_row = victim[0] ? {victim_row[63:32+TAG_ENTRY_W], fill_tag, victim_row[31:0]}
-                              : {victim_row[63:TAG_ENTRY_W], fill_tag};
+  assign fill_row = victim[0] ? {victim_row[63:32+TAG_ENTRY_W], compare_tag, victim_row[31:0]}
+                              : {victim_row[63:TAG_ENTRY_W], compare_tag};
 
   // Drive the macros
   assign lookup_read = p4_valid & ~p4_skip;
   assign sweep_directory = sweep_active & ~sweep_row[SET_W-1];
 
-  assign tag_addr = sweep_active ? sweep_row
-                  : (fill_start | fill_write) ? fill_line[SET_W-1:0]
-                  : p4_key[SET_W:1];
+  // P4 owns the address whenever it holds a group, so the fill and sweep
+  // selects stay off the address path.
+  assign tag_addr = p4_valid ? p4_key[SET_W:1]
+                  : sweep_active ? sweep_row
+                  : fill_line[SET_W-1:0];
   assign tag_wdata = sweep_active ? '0 : fill_row;
 
   for (genvar half = 0; half < 2; half++) begin : g_tag_port
@@ -314,7 +337,7 @@ module stt_lookup
     assign tag_we[half] = sweep_active | written;
   end
 
-  assign data_addr = fill_write ? fill_line[SET_W-1:0] : p4_key[SET_W:1];
+  assign data_addr = p4_valid ? p4_key[SET_W:1] : fill_line[SET_W-1:0];
   assign data_wdata = fill_data;
 
   for (genvar way = 0; way < 4; way++) begin : g_data_port
@@ -325,9 +348,9 @@ module stt_lookup
     assign data_we[way] = written;
   end
 
-  assign dir_addr = sweep_active ? sweep_row[DIR_SET_W-1:0]
-                  : fill_write ? fill_line[SET_W +: DIR_SET_W]
-                  : p4_key[SET_W+1 +: DIR_SET_W];
+  assign dir_addr = p4_valid ? p4_key[SET_W+1 +: DIR_SET_W]
+                  : sweep_active ? sweep_row[DIR_SET_W-1:0]
+                  : fill_line[SET_W +: DIR_SET_W];
   assign dir_ce = lookup_read | sweep_directory | (fill_write & fill_dir_fill);
   assign dir_we = sweep_directory | (fill_write & fill_dir_fill);
   assign dir_wdata = sweep_active ? '0

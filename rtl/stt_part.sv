@@ -105,6 +105,15 @@ module stt_part
   logic                       group_skip;
   logic                       grouper_empty;
 
+  // completion
+  logic                       done_valid;
+  logic [DESC_W-1:0]          done_desc;
+  logic [LINE_W-1:0]          done_line;
+  logic [63:0]                done_data;
+  logic                       done_dir_fill;
+  logic [PAGE_W-1:0]          done_leaf_base;
+  logic                       done_error;
+
   // fill buffer
   logic [DESC_W-1:0]          probe_desc;
   logic [LINE_W-1:0]          probe_line;
@@ -143,12 +152,11 @@ module stt_part
   logic [63:0]                dir_rdata;
 
   // P5 result
+  logic [DESC_W-1:0]          next_desc;
+  logic [LINE_W-1:0]          next_line;
   logic                       result_valid;
   logic                       result_resolved;
-  logic [FRAME_W-1:0]         result_frame;
-  logic                       result_resident;
-  logic                       result_dir_hit;
-  logic [PAGE_W-1:0]          result_leaf_base;
+  logic [PAGE_W:0]            result_payload;
   logic [KEY_W-1:0]           result_key;
   logic [DESC_W-1:0]          result_desc;
   logic [LANES-1:0]           result_mask;
@@ -158,6 +166,7 @@ module stt_part
   logic                       lookup_empty;
 
   // P6
+  logic                       port_present;
   logic                       port_valid;
   logic                       port_ready;
   logic [FRAME_W-1:0]         port_frame;
@@ -272,6 +281,26 @@ module stt_part
     .grouper_empty (grouper_empty)
   );
 
+  // Register walk completions
+  stt_done_port u_done_port (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .walk_done_valid     (walk_done_valid),
+    .walk_done_desc      (walk_done_desc),
+    .walk_done_key       (walk_done_key),
+    .walk_done_data      (walk_done_data),
+    .walk_done_dir_fill  (walk_done_dir_fill),
+    .walk_done_leaf_base (walk_done_leaf_base),
+    .walk_done_error     (walk_done_error),
+    .done_valid          (done_valid),
+    .done_desc           (done_desc),
+    .done_line           (done_line),
+    .done_data           (done_data),
+    .done_dir_fill       (done_dir_fill),
+    .done_leaf_base      (done_leaf_base),
+    .done_error          (done_error)
+  );
+
   // Look up the leaf and directory caches
   stt_lookup u_lookup (
     .core_clk         (core_clk),
@@ -286,8 +315,11 @@ module stt_part
     .walk_done_valid  (walk_done_valid),
     .walk_done_desc   (walk_done_desc),
     .walk_done_key    (walk_done_key),
-    .walk_done_data   (walk_done_data),
-    .walk_done_error  (walk_done_error),
+    .done_valid       (done_valid),
+    .done_desc        (done_desc),
+    .done_line        (done_line),
+    .done_data        (done_data),
+    .done_error       (done_error),
     .probe_desc       (probe_desc),
     .probe_line       (probe_line),
     .probe_hit        (probe_hit),
@@ -319,12 +351,11 @@ module stt_part
     .dir_addr         (dir_addr),
     .dir_wdata        (dir_wdata),
     .dir_rdata        (dir_rdata),
+    .next_desc        (next_desc),
+    .next_line        (next_line),
     .result_valid     (result_valid),
     .result_resolved  (result_resolved),
-    .result_frame     (result_frame),
-    .result_resident  (result_resident),
-    .result_dir_hit   (result_dir_hit),
-    .result_leaf_base (result_leaf_base),
+    .result_payload   (result_payload),
     .result_key       (result_key),
     .result_desc      (result_desc),
     .result_mask      (result_mask),
@@ -338,12 +369,12 @@ module stt_part
   stt_fill_buffer u_fill_buffer (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .push_valid     (walk_done_valid & ~walk_done_error),
-    .push_desc      (walk_done_desc),
-    .push_line      (walk_done_key),
-    .push_data      (walk_done_data),
-    .push_dir_fill  (walk_done_dir_fill),
-    .push_leaf_base (walk_done_leaf_base),
+    .push_valid     (done_valid & ~done_error),
+    .push_desc      (done_desc),
+    .push_line      (done_line),
+    .push_data      (done_data),
+    .push_dir_fill  (done_dir_fill),
+    .push_leaf_base (done_leaf_base),
     .push_taken     (fill_push_taken),
     .probe_desc     (probe_desc),
     .probe_line     (probe_line),
@@ -397,22 +428,22 @@ module stt_part
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
+    .next_desc          (next_desc),
+    .next_line          (next_line),
     .in_valid           (result_valid),
     .in_resolved        (result_resolved),
-    .in_frame           (result_frame),
-    .in_resident        (result_resident),
-    .in_dir_hit         (result_dir_hit),
-    .in_leaf_base       (result_leaf_base),
+    .in_payload         (result_payload),
     .in_key             (result_key),
     .in_desc            (result_desc),
     .in_mask            (result_mask),
     .in_tag             (result_tag),
-    .walk_done_valid    (walk_done_valid),
-    .walk_done_desc     (walk_done_desc),
-    .walk_done_key      (walk_done_key),
-    .walk_done_data     (walk_done_data),
-    .walk_done_error    (walk_done_error),
+    .done_valid         (done_valid),
+    .done_desc          (done_desc),
+    .done_line          (done_line),
+    .done_data          (done_data),
+    .done_error         (done_error),
     .out_ready          (port_ready),
+    .out_present        (port_present),
     .out_valid          (port_valid),
     .out_frame          (port_frame),
     .out_resident       (port_resident),
@@ -432,6 +463,7 @@ module stt_part
   stt_grp_port u_grp_port (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .in_present   (port_present),
     .in_valid     (port_valid),
     .in_frame     (port_frame),
     .in_resident  (port_resident),
@@ -471,6 +503,7 @@ module stt_part
     .fill_count      (fill_count),
     .walk_req_valid  (walk_req_valid),
     .walk_done_valid (walk_done_valid),
+    .done_valid      (done_valid),
     .lookup_hit      (lookup_hit),
     .lookup_miss     (lookup_miss),
     .stat_hit        (stat_hit),

@@ -30,6 +30,7 @@ module stt_part_ctl
   input  logic [1:0]             fill_count,
   input  logic                   walk_req_valid,
   input  logic                   walk_done_valid,
+  input  logic                   done_valid,
 
   input  logic                   lookup_hit,
   input  logic                   lookup_miss,
@@ -108,6 +109,7 @@ module stt_part_ctl
                  & (fill_count == 2'd0)
                  & ~walk_req_valid
                  & ~walk_done_valid
+                 & ~done_valid
                  & ~sweep_request
                  & ~sweep_active;
 

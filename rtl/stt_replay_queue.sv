@@ -9,24 +9,25 @@ module stt_replay_queue
   input  logic                 core_rst_n,
   input  logic                 scan_en,
 
+  input  logic [DESC_W-1:0]    next_desc,
+  input  logic [LINE_W-1:0]    next_line,
+
   input  logic                 in_valid,
   input  logic                 in_resolved,
-  input  logic [FRAME_W-1:0]   in_frame,
-  input  logic                 in_resident,
-  input  logic                 in_dir_hit,
-  input  logic [PAGE_W-1:0]    in_leaf_base,
+  input  logic [PAGE_W:0]      in_payload,
   input  logic [KEY_W-1:0]     in_key,
   input  logic [DESC_W-1:0]    in_desc,
   input  logic [LANES-1:0]     in_mask,
   input  logic [TAG_W-1:0]     in_tag,
 
-  input  logic                 walk_done_valid,
-  input  logic [DESC_W-1:0]    walk_done_desc,
-  input  logic [LINE_W-1:0]    walk_done_key,
-  input  logic [63:0]          walk_done_data,
-  input  logic                 walk_done_error,
+  input  logic                 done_valid,
+  input  logic [DESC_W-1:0]    done_desc,
+  input  logic [LINE_W-1:0]    done_line,
+  input  logic [63:0]          done_data,
+  input  logic                 done_error,
 
   input  logic                 out_ready,
+  output logic                 out_present,
   output logic                 out_valid,
   output logic [FRAME_W-1:0]   out_frame,
   output logic                 out_resident,
@@ -72,13 +73,14 @@ module stt_replay_queue
   logic                     bypass;
   logic                     head_leave;
   logic                     enqueue;
-  logic [PAYLOAD_W-1:0]     in_payload;
   logic [PAYLOAD_W-1:0]     head_payload;
   logic [PAYLOAD_W-1:0]     done_even;
   logic [PAYLOAD_W-1:0]     done_odd;
   logic [REPLAY_DEPTH-1:0]  same_line_waiting;
   logic [REPLAY_DEPTH-1:0]  done_match;
   logic                     walk_needed;
+  logic                     in_same_line;
+  logic                     older_waiting;
 
   logic [REPLAY_DEPTH-1:0]  from_head;
   logic [REPLAY_DEPTH-1:0]  unsent_ahead;
@@ -88,6 +90,11 @@ module stt_replay_queue
   logic [DESC_W-1:0]        pick_desc;
   logic [LINE_W-1:0]        pick_line;
   logic [PAYLOAD_W-1:0]     pick_payload;
+  logic                     walk_port_free;
+  logic                     walk_skid_valid;
+  logic [DESC_W-1:0]        walk_skid_desc;
+  logic [LINE_W-1:0]        walk_skid_line;
+  logic [PAYLOAD_W-1:0]     walk_skid_payload;
 
   // Decide between bypass and queue
   assign queue_empty = (count == '0);
@@ -95,15 +102,12 @@ module stt_replay_queue
   assign head_leave = ~queue_empty & entry_resolved[head] & out_ready;
   assign enqueue = in_valid & ~bypass;
 
-  // A waiting entry keeps its walk fields where a resolved one keeps its
-  // result, since it needs only one of the two at a time.
-  assign in_payload = in_resolved ? {in_resident, in_frame} : {in_dir_hit, in_leaf_base};
-
   // Feed the group port
   assign head_payload = entry_payload[head];
+  assign out_present = ~queue_empty | in_valid;
   assign out_valid = bypass | head_leave;
-  assign out_frame = queue_empty ? in_frame : head_payload[FRAME_W-1:0];
-  assign out_resident = queue_empty ? in_resident : head_payload[FRAME_W];
+  assign out_frame = queue_empty ? in_payload[FRAME_W-1:0] : head_payload[FRAME_W-1:0];
+  assign out_resident = queue_empty ? in_payload[FRAME_W] : head_payload[FRAME_W];
   assign out_mask = queue_empty ? in_mask : entry_mask[head];
   assign out_tag = queue_empty ? in_tag : entry_tag[head];
 
@@ -118,23 +122,33 @@ module stt_replay_queue
   end
 
   // Compare lines
-  assign done_even = walk_done_error ? '0 : leaf_result(walk_done_data[31:0]);
-  assign done_odd = walk_done_error ? '0 : leaf_result(walk_done_data[63:32]);
+  assign done_even = done_error ? '0 : leaf_result(done_data[31:0]);
+  assign done_odd = done_error ? '0 : leaf_result(done_data[63:32]);
 
   for (genvar index = 0; index < REPLAY_DEPTH; index++) begin : g_compare
     logic waiting;
 
     assign waiting = entry_valid[index] & ~entry_resolved[index];
     assign same_line_waiting[index] = waiting
-                                    & (entry_desc[index] == in_desc)
-                                    & (entry_key[index][KEY_W-1:1] == in_key[KEY_W-1:1]);
-    assign done_match[index] = walk_done_valid
+                                    & (entry_desc[index] == next_desc)
+                                    & (entry_key[index][KEY_W-1:1] == next_line);
+    assign done_match[index] = done_valid
                              & waiting
-                             & (entry_desc[index] == walk_done_desc)
-                             & (entry_key[index][KEY_W-1:1] == walk_done_key);
+                             & (entry_desc[index] == done_desc)
+                             & (entry_key[index][KEY_W-1:1] == done_line);
   end
 
-  assign walk_needed = ~in_resolved & ~|same_line_waiting;
+  // Look for an older waiting entry of the next group's line
+  // The search runs a cycle early on the group in P4. The group now in P5
+  // joins the entries if it waits, and an entry that a completion resolves
+  // meanwhile also resolves the next group, which then needs no walk.
+  assign in_same_line = (in_desc == next_desc) & (in_key[KEY_W-1:1] == next_line);
+
+  always_ff @(posedge core_clk) begin
+    older_waiting <= |same_line_waiting | (in_valid & ~in_resolved & in_same_line);
+  end
+
+  assign walk_needed = ~in_resolved & ~older_waiting;
 
   // Update the entries
   for (genvar index = 0; index < REPLAY_DEPTH; index++) begin : g_entry
@@ -176,6 +190,7 @@ module stt_replay_queue
       tag <= in_tag;
     end
 
+    // Overwrite a waiting entry's walk fields with the completion's result
     always_ff @(posedge payload_clk) begin
       if (fields_enable) begin
         payload <= in_payload;
@@ -232,12 +247,20 @@ module stt_replay_queue
   end
 
   // Find the oldest unsent walk
-  assign from_head = {REPLAY_DEPTH{1'b1}} << head;
+  // from_head marks the slots from the head up and follows the head in a
+  // register, so no shifter stands before the priority pick.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      from_head <= '1;
+    end else if (head_leave) begin
+      from_head <= (head == LAST) ? '1 : from_head << 1;
+    end
+  end
 
   assign unsent_ahead = entry_unsent & from_head;
   assign unsent_candidates = |unsent_ahead ? unsent_ahead : entry_unsent;
   assign walk_pick = unsent_candidates & (~unsent_candidates + 1'b1);
-  assign walk_load = |entry_unsent & (~walk_req_valid | walk_req_ready);
+  assign walk_load = |entry_unsent & ~walk_skid_valid;
 
   always_comb begin
     pick_desc = '0;
@@ -251,22 +274,41 @@ module stt_replay_queue
   end
 
   // Hold the walk request until it is taken
+  // walk_req_ready reaches only the request register and the two valid bits,
+  // and the queue sees space from the skid register, as at the group port.
+  assign walk_port_free = ~walk_req_valid | walk_req_ready;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       walk_req_valid <= 1'b0;
-    end else if (walk_load) begin
-      walk_req_valid <= 1'b1;
-    end else if (walk_req_ready) begin
-      walk_req_valid <= 1'b0;
+      walk_skid_valid <= 1'b0;
+    end else if (walk_port_free) begin
+      walk_req_valid <= walk_skid_valid | walk_load;
+      walk_skid_valid <= 1'b0;
+    end else begin
+      walk_skid_valid <= walk_skid_valid | walk_load;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (walk_port_free && walk_skid_valid) begin
+      walk_req_desc <= walk_skid_desc;
+      walk_req_key <= walk_skid_line;
+      walk_req_dir_hit <= walk_skid_payload[PAGE_W];
+      walk_req_leaf_base <= walk_skid_payload[PAGE_W-1:0];
+    end else if (walk_port_free && walk_load) begin
+      walk_req_desc <= pick_desc;
+      walk_req_key <= pick_line;
+      walk_req_dir_hit <= pick_payload[PAGE_W];
+      walk_req_leaf_base <= pick_payload[PAGE_W-1:0];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (walk_load) begin
-      walk_req_desc <= pick_desc;
-      walk_req_key <= pick_line;
-      walk_req_dir_hit <= pick_payload[PAGE_W];
-      walk_req_leaf_base <= pick_payload[PAGE_W-1:0];
+      walk_skid_desc <= pick_desc;
+      walk_skid_line <= pick_line;
+      walk_skid_payload <= pick_payload;
     end
   end
 
@@ -278,6 +320,14 @@ module stt_replay_queue
     count <= COUNT_W'(REPLAY_DEPTH));
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    from_head == {REPLAY_DEPTH{1'b1}} << head);
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
     (entry_unsent & ~(entry_valid & ~entry_resolved)) == '0);
+
+  // A completion finds no unsent entry of its line, since an older entry
+  // of that line is still waiting for it
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    (entry_unsent & done_match) == '0);
 
 endmodule
