@@ -179,8 +179,8 @@ The top raises ``ctl_hold`` before it changes a descriptor or sweeps the
 caches. ``stat_quiet`` is high only while ``ctl_hold`` has been high for at least
 one cycle and the request port with its skid slot, key formation, matching, the grouper, the lookup
 stages, the replay queue and the fill buffer are all empty, no completion is
-arriving and no sweep is running. A group held in the output register does not
-count, since it is already resolved. ``stat_quiet`` falls in the cycle after
+arriving and no sweep is running. A group held in the output register or its skid
+slot does not count, since it is already resolved. ``stat_quiet`` falls in the cycle after
 ``ctl_hold`` falls.
 
 ``ctl_desc_we`` writes the shadow descriptor at once. ``ctl_inval`` starts a
@@ -192,7 +192,8 @@ for one cycle. For a lone request accepted at edge 0 and loaded into the grouper
 at edge 3, it is driven from edge 4 to edge 5, and it is zero in every cycle
 that carries no count. ``stat_hit`` and
 ``stat_miss`` pulse once for each group looked up; groups of an invalid
-descriptor count as neither.
+descriptor count as neither. A hit is a tag match. A group that takes its result
+from the fill buffer or from a completion during the lookup counts as a miss.
 
 Top ports (``anqing_stt``)
 --------------------------
@@ -304,7 +305,7 @@ Two partitions miss on one line                               merged in the pend
 Two partitions' walk requests in one cycle                    round-robin at each stage; the order between them is free
 A completion in the cycle a group of its line enters          the group is resolved by it and sends no walk
 the replay queue
-A completion while a group of its line is in the lookup       the group takes the completion's result
+A completion while a group of its line is in the lookup       the group takes the completion's result, even where its tags hit
 A lookup that reads the tags before a pending fill is         the group takes its result from the fill buffer
 written
 A fill of a line already held in a way                        that way is rewritten; a set never holds a line twice
