@@ -35,7 +35,9 @@ module stt_axi_master
   output logic                   axi_rready,
   input  logic [AXI_DATA_W-1:0]  axi_rdata,
   input  logic [PWT_IDX_W-1:0]   axi_rid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]             axi_rresp
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int WORD_W = PWT_IDX_W + AXI_ADDR_W - 3;
