@@ -7,7 +7,9 @@ module stt_ahb_slave (
   // bus
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic        ahb_hready,
