@@ -9,7 +9,9 @@ module stt_spine_stage
   input  logic                  rst_n,
 
   // completion from the west
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PARTS-1:0]      done_in_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [DESC_W-1:0]     done_in_desc,
   input  logic [LINE_W-1:0]     done_in_line,
   input  logic [AXI_DATA_W-1:0] done_in_data,
