@@ -93,7 +93,7 @@ module stt_fill_buffer
   assign head_dir_fill = slot_dir_fill[head];
   assign head_leaf_base = slot_leaf_base[head];
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     pop |-> slot_valid[head]);
 
 endmodule

@@ -211,13 +211,13 @@ module stt_grouper
   end
 
   // Check credits and groups
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     credit_return |-> (credits != CREDIT_W'(REPLAY_DEPTH)) || issue);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     busy |-> (members & remaining) == '0 && (members & lead) == lead && lead != '0);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !busy |-> remaining == '0);
 
 endmodule

@@ -75,7 +75,7 @@ module stt_grp_port
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     in_valid |-> in_ready && in_present);
 
 endmodule

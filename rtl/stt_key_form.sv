@@ -90,6 +90,6 @@ module stt_key_form
 
   assign p1_empty = ~p1_valid;
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) p1_take |-> p1_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) p1_take |-> p1_valid);
 
 endmodule

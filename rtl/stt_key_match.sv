@@ -92,6 +92,6 @@ module stt_key_match
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) p2_load |-> p2_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) p2_load |-> p2_valid);
 
 endmodule

@@ -357,17 +357,17 @@ module stt_lookup
                    : {{(64-PAGE_W-8-DESC_W-1){1'b0}}, 1'b1, fill_desc, fill_line[LINE_W-1 -: 8], fill_leaf_base};
 
   // Check the port schedule and the cache contents
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     group_valid |-> !stall_q);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     p4_valid |-> !(fill_start || fill_write || sweep_active));
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     looked_up |-> $onehot0(way_match));
 
   // A set never holds a line twice
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     fill_write |-> $onehot0(way_match));
 
 endmodule

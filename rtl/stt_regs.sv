@@ -71,9 +71,11 @@ module stt_regs
   logic [31:0] read_value;
 
   // Decode the word address
+  // A base write sweeps the caches too, because their tags hold the
+  // descriptor index and not the base.
   assign desc_space = op_addr[6];
   assign ctrl = op_addr == 7'h01;
-  assign sweep = ctrl & op_wdata[0];
+  assign sweep = (ctrl & op_wdata[0]) | (desc_space & op_addr[0]);
 
   // Map DESC_CFG fields onto {shift_z, shift_y, shift_x, valid}
   assign table_index = op_addr[4:1];

@@ -313,21 +313,21 @@ module stt_replay_queue
   end
 
   // Check occupancy
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     enqueue |-> !entry_valid[tail]);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     count <= COUNT_W'(REPLAY_DEPTH));
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     from_head == {REPLAY_DEPTH{1'b1}} << head);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     (entry_unsent & ~(entry_valid & ~entry_resolved)) == '0);
 
   // A completion finds no unsent entry of its line, since an older entry
   // of that line is still waiting for it
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     (entry_unsent & done_match) == '0);
 
 endmodule

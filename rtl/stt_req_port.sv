@@ -112,10 +112,10 @@ module stt_req_port
   assign p0_valid = head_valid;
   assign p0_empty = ~head_valid;
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) accept |-> ~skid_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) accept |-> ~skid_valid);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) p0_take |-> head_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) p0_take |-> head_valid);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) skid_valid |-> head_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) skid_valid |-> head_valid);
 
 endmodule
