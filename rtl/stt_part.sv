@@ -3,7 +3,7 @@
 module stt_part
   import stt_pkg::*;
 #(
-  parameter int REPLAY_DEPTH = 16
+  parameter int REPLAY_DEPTH = 19
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
