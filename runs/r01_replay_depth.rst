@@ -5,7 +5,7 @@ The partition was synthesized at five replay queue depths to set
 ``REPLAY_DEPTH`` within its allowed range of 8 to 24, so that the partition
 comes nearest its estimate of 23,000 cells. Each run used the project's
 synthesis script at the slow corner with a 1,000 ps clock, 4 threads, on the
-RTL of commit ``b658656`` with only the depth changed.
+RTL of commit ``bb2ff95`` with only the depth changed.
 
 =====  ======  =========  ==========  ======================
 Depth  Cells   Registers  Area (um2)  Estimated slack (ps)
