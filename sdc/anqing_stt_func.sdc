@@ -1,0 +1,32 @@
+# Top constraints, functional mode
+
+# core_clk
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fab_clk
+create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# The clocks are asynchronous. Every crossing goes through the register
+# bridge's handshake or a two-flop synchronizer, so each path between them is
+# bounded to one core_clk period and its hold check is dropped.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# Scan is off outside test, so the scan enable and test mode are held low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source sdc/stt_environment.sdc
+source sdc/anqing_stt_ports.sdc
+
+# Scan chain ports
+set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
