@@ -1,0 +1,25 @@
+# Placement stage
+
+source flow/common/setup.tcl
+open_stage 3_grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place, timing-driven on ideal clocks
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, load and fanout
+buffer_ports
+repair_design
+detailed_placement
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_place
+save_stage 4_place
+write_verilog -remove_cells [list $tap_cell] $build_dir/4_place.v

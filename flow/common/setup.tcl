@@ -1,0 +1,130 @@
+# Flow settings shared by every level
+
+set level $::env(FLOW_LEVEL)
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $build_dir/reports
+
+source flow/common/kit.tcl
+source flow/$level/setup.tcl
+
+# Read LEF and slow-corner Liberty of the cells and macros
+proc read_libraries {} {
+    read_lef $::tech_lef
+    foreach vt $::cell_vts {
+        read_lef [cell_lef $vt]
+    }
+    foreach macro $::macro_masters {
+        read_lef [macro_lef $macro]
+    }
+    foreach vt $::cell_vts {
+        foreach lib [cell_liberty $vt] { read_liberty $lib }
+    }
+    foreach macro $::macro_masters {
+        read_liberty [macro_liberty $macro]
+    }
+}
+
+# Source a tool hook of this name, where the tool has one
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        puts "flow: hook $name"
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+# Read the constraints and wire values
+proc read_constraints {} {
+    read_sdc $::flow_sdc
+    source $::rc_script
+    set_dont_use $::dont_use_cells
+    run_hook constraints
+}
+
+# Open the database of an earlier stage with its constraints
+proc open_stage {name} {
+    puts "flow: opening $name"
+    read_libraries
+    read_db $::build_dir/$name.odb
+    read_constraints
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+    puts "flow: saving $name"
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+# Scan twin of a plain flop master, or empty
+proc scan_twin {master} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        return SDFHx${size}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+# Registers: sequential cells other than clock gates
+proc is_register {master} {
+    if {[$master isBlock] || ![$master isSequential]} { return 0 }
+    return [expr {![get_property [get_lib_cells [$master getName]] is_clock_gate]}]
+}
+
+# Hierarchical paths of the module instances whose master matches a pattern
+proc module_paths {pattern} {
+    set paths {}
+    foreach modinst [[ord::get_db_block] getModInsts] {
+        if {[string match $pattern [[$modinst getMaster] getName]]} {
+            lappend paths [$modinst getHierarchicalName]
+        }
+    }
+    return $paths
+}
+
+# Leaf instances of the module instances whose master matches a pattern
+proc module_leaves {pattern} {
+    set leaves {}
+    foreach modinst [[ord::get_db_block] getModInsts] {
+        if {[string match $pattern [[$modinst getMaster] getName]]} {
+            lappend leaves {*}[[$modinst getMaster] getLeafInsts]
+        }
+    }
+    return $leaves
+}
+
+# Core area and the share that cells and macros take
+proc utilization {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+    return [list $core_area $used [expr {100.0 * $used / $core_area}]]
+}
+
+# Timing and size figures of a stage, with the grouping loop on its own
+proc report_stage {name} {
+    set file $::build_dir/reports/${name}_timing.rpt
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+    set loop {}
+    foreach path [module_paths $::fence_module] {
+        foreach register $::loop_registers { lappend loop {*}[get_cells $path/$register*] }
+    }
+    report_checks -path_delay max -from $loop -to $loop -group_path_count 3 -digits 1 > $::build_dir/reports/${name}_loop.rpt
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set loop_path [lindex [find_timing_paths -from $loop -to $loop -path_delay max] 0]
+    set loop_slack [expr {$loop_path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$loop_path slack]]]}]
+    lassign [utilization] core_area used percent
+    set figures [format "stage %s wns %.1f tns %.1f loop %s area %.0f core %.0f utilization %.1f" \
+        $name $wns $tns $loop_slack $used $core_area $percent]
+    puts "flow: $figures"
+    set channel [open $::build_dir/reports/${name}_figures.txt w]
+    puts $channel $figures
+    close $channel
+}

@@ -1,0 +1,51 @@
+# stt_part settings
+
+set top stt_part
+set flow_sdc sdc/stt_part_func.sdc
+set macro_masters {fakeram_256x64 fakeram7_128x64}
+
+# Synthesis
+set cell_vts {R L SL}
+set keep_hierarchy all
+
+# Floorplan
+set target_utilization 0.52
+set utilization_growth 8
+set core_margin 1.08
+set macro_channel 5.0
+set macro_back_gap 0.54
+set macro_halo 0.5
+set directory_master fakeram7_128x64
+set tag_macro_pattern *tag*
+set lane_ports {req_* grp_*}
+set spine_ports {walk_* ctl_* stat_* scan_* core_clk core_rst_n}
+set spine_span 0.6
+set pin_layers {M3 M5}
+set pin_spacing 7
+set fence_module stt_grouper*
+set fence_utilization 0.55
+set fence_aspect 2.0
+set tap_distance 25
+set keepouts {}
+set keepout_layers {}
+
+# Scan
+set scan_enable_port scan_en
+set scan_exempt {}
+
+# Power grid
+set grid_pin_layer M6
+
+# Placement and routing
+set place_density 0.60
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# Grouping loop registers in the fenced module: remaining-lane mask and match matrix
+set loop_registers {remaining held_pairs}
+
+# Equivalence: clocks, inputs held, and ports that layout drives
+set equiv_clocks {core_clk}
+set equiv_constants {scan_en 0}
+set equiv_removed_ports {scan_out}
