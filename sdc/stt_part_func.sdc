@@ -10,10 +10,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source sdc/stt_environment.sdc
+
+# The SRAM views are typical only, so their delays are derated 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
 source sdc/stt_part_ports.sdc
 
-# Scan chain ports on the spine budget
-set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
