@@ -281,41 +281,45 @@ module stt_tb;
 
   longint last_active_in_reset;
 
-  // start the clocks
+  // read the run's arguments, then start the clocks and the run
   initial begin
-    last_active_in_reset = 0;
-    core_clk = 0;
-    fab_clk = 0;
-    scan_en = 0;
-    scan_mode = 0;
-    scan_in = 0;
-    core_period = 1.0;
-    fab_period = 2.5;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "traffic";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    core_period = 1.0;
+    fab_period = 2.5;
     if ($value$plusargs("period_ns=%f", core_period)) begin
       $display("core_clk period %0.3f ns", core_period);
     end
     void'($urandom(seed));
     // Keep fab_clk edges off the core_clk edges so the bench's own processes never race.
     fab_phase = 0.1 + 0.05 * (seed % 3);
-  end
-
-  always begin
-    #(core_period / 2.0);
-    core_clk = !core_clk;
-  end
-
-  initial begin
-    #(fab_phase);
-    forever begin
-      #(fab_period / 2.0);
-      fab_clk = !fab_clk;
-    end
+    last_active_in_reset = 0;
+    core_clk = 0;
+    fab_clk = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    core_rst_n = 1;
+    fab_rst_n = 1;
+    clear_state();
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = !core_clk;
+      end
+      begin
+        #(fab_phase);
+        forever begin
+          #(fab_period / 2.0);
+          fab_clk = !fab_clk;
+        end
+      end
+      run();
+    join
   end
 
   always @(posedge core_clk) begin
@@ -421,10 +425,7 @@ module stt_tb;
     end
   endtask
 
-  initial begin
-    clear_state();
-    core_rst_n = 1;
-    fab_rst_n = 1;
+  task automatic run();
     start_up();
     case (test_name)
       "traffic": run_traffic();
@@ -440,7 +441,7 @@ module stt_tb;
       "model": run_model();
       default: fail($sformatf("no test named %s", test_name));
     endcase
-  end
+  endtask
 
   // runs
 
@@ -568,6 +569,7 @@ module stt_tb;
     int rate;
     int rate_sum;
     int block;
+    int latency;
 
     bench::program_descriptors(8, 0);
     ready_pct = 100;
@@ -608,18 +610,24 @@ module stt_tb;
       fail("four warm-up passes over the same lines still missed");
     end
 
-    // time a lone hit
+    // time a lone hit in each partition
     bench::read_register(REG_MISS_COUNT, misses_before);
-    for (int lane = 0; lane < LANES; lane++) begin
-      keys[lane] = hit_keys[0][lane];
+    for (int p = 0; p < PARTS; p++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        keys[lane] = hit_keys[p][lane];
+      end
+      send_queue[p].push_back(bench::keyed_request(p, 8'h55, 16'hFFFF, keys));
     end
-    send_queue[0].push_back(bench::keyed_request(0, 8'h55, 16'hFFFF, keys));
-    bench::drain("the lone hit");
-    bench::expect_register(REG_MISS_COUNT, misses_before, "MISS_COUNT after the lone hit");
-    $display("FIGURE hit_latency_cycles %0d", hit_latency[0]);
-    if (hit_latency[0] != 6) begin
-      fail($sformatf("a lone hit showed its first group %0d cycles after acceptance, not 6", hit_latency[0]));
+    bench::drain("the lone hits");
+    bench::expect_register(REG_MISS_COUNT, misses_before, "MISS_COUNT after the lone hits");
+    latency = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      latency = hit_latency[p] > latency ? hit_latency[p] : latency;
+      if (hit_latency[p] != 6) begin
+        fail($sformatf("a lone hit in partition %0d showed its first group %0d cycles after acceptance, not 6", p, hit_latency[p]));
+      end
     end
+    $display("FIGURE hit_latency_cycles %0d", latency);
 
     // measure groups over hits
     $display("cycle %0d: group rate over hits", cycle);
@@ -971,6 +979,10 @@ module stt_tb;
   // rewrite descriptors in traffic
   task automatic run_desc_update();
     logic [31:0] shape;
+    logic [31:0] data;
+    logic [23:0] keys[LANES];
+    int ticket;
+    int status;
     bench::program_descriptors(8, 0);
     latency_min = 40;
     latency_max = 40;
@@ -1007,6 +1019,25 @@ module stt_tb;
     bench::expect_register(bench::cfg_address(2), CFG_DEFAULT, "DESC_CFG[2]");
     bench::expect_register(bench::base_address(3), {4'b0, bench::region_page(3)}, "DESC_BASE[3]");
     bench::expect_register(bench::base_address(4), {4'b0, bench::region_page(21)}, "DESC_BASE[4]");
+
+    // write while a group waits in an output register, which is not part of the drain
+    ready_held[0] = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = 24'h000204;
+    end
+    send_queue[0].push_back(bench::keyed_request(0, 8'h77, 16'hFFFF, keys));
+    while (!grp_valid[0]) begin
+      @(negedge core_clk);
+    end
+    bench::wait_cycles(4);
+    ticket = bench::queue_access(1, bench::cfg_address(5), CFG_DEFAULT, 3'd2);
+    bench::wait_access(ticket, status, data);
+    if (status != AHB_OKAY || scoreboard[0].size() != 1) begin
+      fail($sformatf("a write with one group held in partition 0 ended with response %0d and %0d requests waiting", status, scoreboard[0].size()));
+    end
+    $display("cycle %0d: a write completed while partition 0 held a group", cycle);
+    ready_held[0] = 0;
+    bench::drain("the held group");
     bench::check_counters();
     bench::finish_run();
   endtask

@@ -116,6 +116,7 @@ package stt_tb_pkg;
   request_t send_queue[PARTS][$];
   expectation scoreboard[PARTS][$];
   bit traffic_on[PARTS];
+  bit ready_held[PARTS];
   traffic_t traffic_kind[PARTS];
   bit presenting[PARTS];
   logic [3:0] presented_desc[PARTS];
@@ -235,6 +236,7 @@ package stt_tb_pkg;
     end
     for (int p = 0; p < PARTS; p++) begin
       traffic_on[p] = 0;
+      ready_held[p] = 0;
       traffic_kind[p] = TRAFFIC_RANDOM;
       presenting[p] = 0;
       presented_desc[p] = 0;
@@ -718,10 +720,12 @@ package stt_tb_pkg;
       logic [23:0] keys[4];
       logic [31:0] cfg;
       int line;
+      int count;
       cfg = desc_cfg[part];
       request.desc = 4'(part);
       request.tag = tag;
       request.mask = 16'hFFFF;
+      count = 1 << random_below(3);
       for (int group = 0; group < 4; group++) begin
         keys[group] = hit_keys[part][random_below(hit_keys[part].size())];
         if (chance(miss_pct)) begin
@@ -731,7 +735,7 @@ package stt_tb_pkg;
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        place_lane(request, lane, cfg, keys[(lane + random_below(2)) % 4]);
+        place_lane(request, lane, cfg, keys[(lane + random_below(2)) % count]);
       end
       return 1;
     endfunction

@@ -132,7 +132,9 @@ module stt_tb_sm
     waiting_group = got;
 
     // apply random back-pressure
-    if (stall_left > 0) begin
+    if (ready_held[part]) begin
+      grp_ready <= 1'b0;
+    end else if (stall_left > 0) begin
       stall_left--;
       grp_ready <= 1'b0;
     end else if (stall_pct != 0 && bench::chance(stall_pct)) begin
