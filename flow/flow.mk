@@ -19,8 +19,12 @@ INC_stt_part ?= $(call design_field,stt_part,inc)
 RTL_anqing_stt ?= $(call design_field,anqing_stt,files)
 INC_anqing_stt ?= $(call design_field,anqing_stt,inc)
 
+# Folder names of the early sign-off runs
+EARLY_NAME_stt_part = part
+EARLY_NAME_anqing_stt = top
+
 # Scripts every stage reads
-FLOW_COMMON = flow/common/kit.tcl flow/common/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) tools/tools.mk flow/flow.mk
+FLOW_COMMON = flow/common/kit.tcl flow/common/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) tools/tools.mk
 FLOW_SDC = $(wildcard sdc/*.sdc)
 
 # Write a stamp that changes only when the content of its inputs does
@@ -111,7 +115,7 @@ $(1)-equiv: $(BUILD)/$(1)/4_place.odb
 
 # Early sign-off of the constraints and taps on the placed design
 $(1)-early: $(BUILD)/$(1)/4_place.odb
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff-early-$(1)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff-early-$(EARLY_NAME_$(1))
 
 .PHONY: $(1)-check-floorplan $(1)-check-floorplan-fault $(1)-equiv $(1)-early
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-place $(1)-route $(1)-abstract

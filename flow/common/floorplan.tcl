@@ -6,8 +6,8 @@ source flow/common/setup.tcl
 read_libraries
 read_verilog $build_dir/synth.v
 link_design -hier $top
-read_sdc $flow_sdc
-source $rc_script
+read_constraints
+report_modules 0_synth
 
 # Size the core, place macros, pins and fences
 source flow/$level/floorplan.tcl

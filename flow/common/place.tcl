@@ -18,8 +18,11 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
+check_stage
 
 estimate_parasitics -placement
 report_stage 4_place
+report_modules 4_place
 save_stage 4_place
 write_verilog -remove_cells [list $tap_cell] $build_dir/4_place.v

@@ -24,6 +24,7 @@ puts $channel "overflow $overflow"
 close $channel
 puts "flow: global route overflow $overflow"
 
+check_stage
 estimate_parasitics -global_routing
 report_stage 5_groute
 save_stage 5_groute

@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set library [ord::get_db]
 set scan_enable [$block findNet $scan_enable_port]
 
-# Replace each plain flop by its scan twin
-# The scan input is tied to the flop's own output until the chains are stitched after placement.
-set swapped 0
+# Collect the plain flops and their connections before any edit
+# Names are read first, since reading a name after an edit of the hierarchy is slow.
+set flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -19,14 +19,18 @@ foreach inst [$block getInsts] {
         lappend plain "[$inst getName] ([$master getName])"
         continue
     }
-    set name [$inst getName]
-    set parent [$inst getModule]
-    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
     }
+    lappend flops [list $inst [$inst getName] $twin [$inst getModule] [$inst getGroup] $connections]
+}
+
+# Replace each plain flop by its scan twin
+# The scan input is tied to the flop's own output until the chains are stitched after placement.
+foreach flop $flops {
+    lassign $flop inst name twin parent group connections
     $inst rename ${name}_plain
     set scan [odb::dbInst_create $block [$library findMaster $twin] $name 0 $parent]
     odb::dbInst_destroy $inst
@@ -36,9 +40,8 @@ foreach inst [$block getInsts] {
     }
     [$scan findITerm SE] connect $scan_enable
     [$scan findITerm SI] connect [[$scan findITerm QN] getNet]
-    incr swapped
 }
-puts "scan: $swapped flops swapped, [llength $plain] left plain"
+puts "scan: [llength $flops] flops swapped, [llength $plain] left plain"
 foreach entry $plain {
     puts "scan: plain $entry"
 }

@@ -33,9 +33,12 @@ proc run_hook {name} {
     }
 }
 
-# Read the constraints and wire values
+# Read the constraints and wire values; a name that matches nothing stops the stage
 proc read_constraints {} {
-    read_sdc $::flow_sdc
+    tee -variable text [list read_sdc $::flow_sdc]
+    if {[regexp -line {^.*not found.*$} $text line]} {
+        error "constraints: $line"
+    }
     source $::rc_script
     set_dont_use $::dont_use_cells
     run_hook constraints
@@ -56,6 +59,47 @@ proc save_stage {name} {
     write_def $::build_dir/$name.def
 }
 
+# Stop on an open path, a misplaced macro or a cell off the supplies
+proc check_stage {} {
+    tee -variable text {check_setup -verbose}
+    if {[regexp -line {^.*STA-\d+.*$} $text line]} {
+        error "check: $line"
+    }
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set unpowered {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend unpowered [$inst getName]
+                break
+            }
+        }
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    if {[llength $unpowered]} {
+        error "check: [llength $unpowered] cells with an open supply pin, such as [lindex $unpowered 0]"
+    }
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "check: macro [$macro getName] is [$macro getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            error "check: macro [$macro getName] lies outside the core"
+        }
+        foreach other $macros {
+            set second [$other getBBox]
+            if {$other ne $macro && [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax]
+                && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+                error "check: macros [$macro getName] and [$other getName] overlap"
+            }
+        }
+    }
+    puts "flow: constraints, supplies and macros checked"
+}
+
 # Scan twin of a plain flop master, or empty
 proc scan_twin {master} {
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
@@ -64,10 +108,14 @@ proc scan_twin {master} {
     return ""
 }
 
-# Registers: sequential cells other than clock gates
+# Registers: sequential cells other than clock gates, looked up once a master
 proc is_register {master} {
-    if {[$master isBlock] || ![$master isSequential]} { return 0 }
-    return [expr {![get_property [get_lib_cells [$master getName]] is_clock_gate]}]
+    set name [$master getName]
+    if {![info exists ::register_masters($name)]} {
+        set ::register_masters($name) [expr {![$master isBlock] && [$master isSequential]
+            && ![get_property [get_lib_cells $name] is_clock_gate]}]
+    }
+    return $::register_masters($name)
 }
 
 # Hierarchical paths of the module instances whose master matches a pattern
@@ -104,6 +152,42 @@ proc utilization {} {
         set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
     return [list $core_area $used [expr {100.0 * $used / $core_area}]]
+}
+
+# Cells, registers and area of each module instance under the top
+proc report_modules {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set file $::build_dir/reports/${name}_modules.rpt
+    set channel [open $file w]
+    puts $channel [format "%-28s %-20s %8s %9s %10s" instance module cells registers "area um2"]
+    set rows {}
+    foreach modinst [[$block getTopModule] getChildren] {
+        set module [regsub {\$.*$} [[$modinst getMaster] getName] ""]
+        lappend rows [list [$modinst getName] $module [[$modinst getMaster] getLeafInsts]]
+    }
+    lappend rows [list (top) $::top [[$block getTopModule] getInsts]]
+    set total_cells 0
+    set total_registers 0
+    foreach row [lsort -index 0 $rows] {
+        lassign $row instance module insts
+        set cells 0
+        set registers 0
+        set area 0.0
+        foreach inst $insts {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE"} continue
+            incr cells
+            if {[is_register $master]} { incr registers }
+            set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        }
+        incr total_cells $cells
+        incr total_registers $registers
+        puts $channel [format "%-28s %-20s %8d %9d %10.1f" $instance $module $cells $registers $area]
+    }
+    puts $channel [format "%-28s %-20s %8d %9d" total "" $total_cells $total_registers]
+    close $channel
+    puts "flow: $total_cells cells, $total_registers registers, by module in $file"
 }
 
 # Timing and size figures of a stage, with the grouping loop on its own
