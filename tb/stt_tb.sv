@@ -281,7 +281,36 @@ module stt_tb;
 
   longint last_active_in_reset;
 
-  // read the run's arguments, then start the clocks and the run
+  // start the clocks
+  initial begin
+    core_clk = 0;
+    core_period = 1.0;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core_clk period %0.3f ns", core_period);
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = !core_clk;
+    end
+  end
+
+  initial begin
+    int phase_seed;
+    fab_clk = 0;
+    fab_period = 2.5;
+    if (!$value$plusargs("seed=%d", phase_seed)) begin
+      phase_seed = 1;
+    end
+    // Keep fab_clk edges off the core_clk edges so the bench's own processes never race.
+    fab_phase = 0.1 + 0.05 * (phase_seed % 3);
+    #(fab_phase);
+    forever begin
+      #(fab_period / 2.0);
+      fab_clk = !fab_clk;
+    end
+  end
+
+  // read the run's arguments and start it
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "traffic";
@@ -289,37 +318,15 @@ module stt_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    core_period = 1.0;
-    fab_period = 2.5;
-    if ($value$plusargs("period_ns=%f", core_period)) begin
-      $display("core_clk period %0.3f ns", core_period);
-    end
     void'($urandom(seed));
-    // Keep fab_clk edges off the core_clk edges so the bench's own processes never race.
-    fab_phase = 0.1 + 0.05 * (seed % 3);
     last_active_in_reset = 0;
-    core_clk = 0;
-    fab_clk = 0;
     scan_en = 0;
     scan_mode = 0;
     scan_in = 0;
     core_rst_n = 1;
     fab_rst_n = 1;
     clear_state();
-    fork
-      forever begin
-        #(core_period / 2.0);
-        core_clk = !core_clk;
-      end
-      begin
-        #(fab_phase);
-        forever begin
-          #(fab_period / 2.0);
-          fab_clk = !fab_clk;
-        end
-      end
-      run();
-    join
+    run();
   end
 
   always @(posedge core_clk) begin
@@ -398,7 +405,7 @@ module stt_tb;
   endtask
 
   task automatic release_core_reset();
-    if (core_reset_fell > 0) begin
+    if (core_reset_fell > 0 && last_active_in_reset >= core_reset_fell) begin
       $display("cycle %0d: the lane ports stopped %0d cycles after core_rst_n fell", cycle, last_active_in_reset + 1 - core_reset_fell);
     end
     clear_after_core_reset();
@@ -752,7 +759,10 @@ module stt_tb;
   // reset the core in traffic
   task automatic run_reset_core();
     int ticket;
+    int cfg_ticket;
+    int base_ticket;
     int status;
+    int status_base;
     logic [31:0] data;
     logic [23:0] keys[LANES];
     longint reset_start;
@@ -790,27 +800,31 @@ module stt_tb;
       @(negedge core_clk);
     end
 
-    // request in the first cycle after
+    // request in the first cycle after, while descriptor 0 is written
     release_core_reset();
     for (int p = 0; p < PARTS; p++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        keys[lane] = {8'(lane % 3), 8'(p), 8'(lane % 5)};
+        keys[lane] = {8'd0, 8'(lane % 3), 8'(4 * p + lane % 5)};
       end
-      send_queue[p].push_back(bench::keyed_request(p, 8'hA0 + 8'(p), 16'hFFFF, keys));
+      send_queue[p].push_back(bench::keyed_request(p < 6 ? 0 : 15, 8'hA0 + 8'(p), 16'hFFFF, keys));
     end
+    bench::wait_cycles(20);
+    cfg_ticket = bench::queue_access(1, bench::cfg_address(0), CFG_DEFAULT, 3'd2);
+    base_ticket = bench::queue_access(1, bench::base_address(0), {4'b0, bench::region_page(16)}, 3'd2);
     bench::drain("the requests of the first cycle after the reset");
+    bench::wait_access(cfg_ticket, status, data);
+    bench::wait_access(base_ticket, status_base, data);
+    if (status != AHB_OKAY || status_base != AHB_OKAY) begin
+      fail($sformatf("the descriptor writes after the core reset ended with responses %0d and %0d", status, status_base));
+    end
     for (int p = 0; p < PARTS; p++) begin
       if (requests_accepted[p] != 1) begin
         fail($sformatf("partition %0d accepted %0d requests after the reset", p, requests_accepted[p]));
       end
     end
 
-    // check cleared registers
-    bench::expect_register(REG_HIT_COUNT, 0, "HIT_COUNT after core reset");
-    bench::expect_register(REG_MISS_COUNT, 0, "MISS_COUNT after core reset");
-    bench::expect_register(REG_WALK_COUNT, 0, "WALK_COUNT after core reset");
-    bench::expect_register(REG_AXI_ERROR_COUNT, 0, "AXI_ERROR_COUNT after core reset");
-    bench::expect_register(REG_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT after core reset");
+    // check counts since the reset and a descriptor left cleared
+    bench::check_counters();
     bench::expect_register(bench::cfg_address(5), 0, "DESC_CFG[5] after core reset");
     bench::expect_register(bench::base_address(5), 0, "DESC_BASE[5] after core reset");
 

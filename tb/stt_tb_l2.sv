@@ -78,8 +78,8 @@ module stt_tb_l2
     if (busy[id]) begin
       fail($sformatf("ARID in use by an outstanding read: %s", read_text(address, id)));
     end
-    if (!page[27] && !bench::is_directory_address(address)) begin
-      fail($sformatf("read outside the page tables: %s", read_text(address, id)));
+    if (!page[27] && !bench::in_some_directory(address)) begin
+      fail($sformatf("read outside every descriptor's directory: %s", read_text(address, id)));
     end
 
     // check one read per line

@@ -83,6 +83,10 @@ package stt_tb_pkg;
     bit new_alive;
     int matched;
     longint first_valid;
+    int old_lookups;
+    int new_lookups;
+    int old_overflows;
+    int new_overflows;
   endclass
 
   // run state
@@ -322,6 +326,17 @@ package stt_tb_pkg;
       return address[39:12] >= DIRECTORY_PAGE && address[39:12] < region_page(REGIONS);
     endfunction
 
+    static function automatic bit in_some_directory(logic [39:0] address);
+      logic [27:0] page;
+      page = address[39:12];
+      foreach (desc_base[d]) begin
+        if (page >= desc_base[d] && page < desc_base[d] + 28'(REGION_PAGES)) begin
+          return 1;
+        end
+      end
+      return window_open && window_base && page >= window_value[27:0] && page < window_value[27:0] + 28'(REGION_PAGES);
+    endfunction
+
     static function automatic bit l2_error(logic [39:0] address);
       logic [27:0] offset_pages;
       if (error_dir_region >= 0 && is_directory_address(address)) begin
@@ -480,25 +495,41 @@ package stt_tb_pkg;
       entry.old_alive = 1;
       entry.new_alive = 0;
       entry.old_groups = form_groups(request, desc_cfg[d], desc_base[d]);
+      entry.old_lookups = desc_cfg[d][0] ? entry.old_groups.size() : 0;
+      entry.old_overflows = overflow_count(request, desc_cfg[d]);
       if (window_open && window_index == d) begin
         entry.window = window_number;
         entry.new_alive = 1;
         entry.new_groups = form_groups(request, cfg_after_window(d), base_after_window(d));
-        counters_exact = 0;
-      end
-      overflow_lanes += overflow_count(request, desc_cfg[d]);
-      if (desc_cfg[d][0]) begin
-        looked_up_groups += entry.old_groups.size();
+        entry.new_lookups = cfg_after_window(d)[0] ? entry.new_groups.size() : 0;
+        entry.new_overflows = overflow_count(request, cfg_after_window(d));
       end
       requests_accepted[part]++;
       if (entry.old_groups.size() != 0) begin
         scoreboard[part].push_back(entry);
+      end else begin
+        count_expectation(entry);
+      end
+    endfunction
+
+    // add a finished request to the counts
+    static function automatic void count_expectation(expectation entry);
+      if (entry.old_alive && entry.new_alive && (entry.old_lookups != entry.new_lookups || entry.old_overflows != entry.new_overflows)) begin
+        counters_exact = 0;
+      end
+      if (entry.old_alive) begin
+        looked_up_groups += entry.old_lookups;
+        overflow_lanes += entry.old_overflows;
+      end else begin
+        looked_up_groups += entry.new_lookups;
+        overflow_lanes += entry.new_overflows;
       end
     endfunction
 
     // check order around a hold
     static function automatic void close_expectation(expectation entry);
       int w;
+      count_expectation(entry);
       w = entry.window;
       if (w < 0) begin
         return;
