@@ -46,8 +46,16 @@ echo "equiv: writing the reference of $top"
 remove=()
 for port in $removed; do remove+=(--remove-port "$port"); done
 gatesyn ref --top "$top" $(printf -- '--lib %s ' $libs) "${remove[@]}" \
-    -o "$work/in/ref.v" $SYNTH_INCLUDE_FLAGS $SYNTH_RTL > "$work/ref.log" 2>&1 \
+    --findings "$work/ref.findings" -o "$work/in/ref.v" $SYNTH_INCLUDE_FLAGS $SYNTH_RTL > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
+
+# An x that the RTL leaves (a read past the end of an array) may take any value in the netlist
+golden_x=free
+if grep -q '^x' "$work/ref.findings"; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves x values, so they match any value:"
+    grep '^x' "$work/ref.findings" | sed 's/^/equiv:   /'
+fi
 
 # Copy the netlist with the same ports turned into wires
 python3 - "$netlist" "$work/in/net.v" "$top" $removed <<'PY'
@@ -69,7 +77,7 @@ cp -r "$(cd "$STAGES" && pwd -P)" "$work/in/stages"
 list() { local out=""; for word in "$@"; do out="$out${out:+, }$word"; done; echo "$out"; }
 sed -e "s|@NETLIST@|'in/net.v'|" -e "s|@TOP@|$top|g" \
     -e "s|@LIBERTY@|$(list "${liberty[@]}")|" -e "s|@CLOCKS@|$(list $clocks)|" \
-    -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|${FLOW_THREADS:-8}|" -e "s|@WALL@|${EQUIV_WALL:-1800}|" \
     "$root/tools/equiv_job.yaml" > "$work/job.yaml"
 

@@ -51,4 +51,3 @@ report_cell_usage > $out_dir/reports/synth_cells_by_module.rpt
 report_cell_usage -flat > $out_dir/reports/synth_cells.rpt
 report_checks -path_count 10 > $out_dir/reports/synth_paths.rpt
 report_estimate > $out_dir/reports/synth_estimate.rpt
-
