@@ -800,13 +800,15 @@ module stt_tb;
       @(negedge core_clk);
     end
 
-    // request in the first cycle after, while descriptor 0 is written
+    // request on every descriptor from the first cycle after, while descriptor 0 is written
     release_core_reset();
     for (int p = 0; p < PARTS; p++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         keys[lane] = {8'd0, 8'(lane % 3), 8'(4 * p + lane % 5)};
       end
-      send_queue[p].push_back(bench::keyed_request(p < 6 ? 0 : 15, 8'hA0 + 8'(p), 16'hFFFF, keys));
+      for (int step = 0; step < DESCS; step++) begin
+        send_queue[p].push_back(bench::keyed_request((step + p) % DESCS, 8'(16 * p + step), 16'hFFFF, keys));
+      end
     end
     bench::wait_cycles(20);
     cfg_ticket = bench::queue_access(1, bench::cfg_address(0), CFG_DEFAULT, 3'd2);
@@ -818,7 +820,7 @@ module stt_tb;
       fail($sformatf("the descriptor writes after the core reset ended with responses %0d and %0d", status, status_base));
     end
     for (int p = 0; p < PARTS; p++) begin
-      if (requests_accepted[p] != 1) begin
+      if (requests_accepted[p] != DESCS) begin
         fail($sformatf("partition %0d accepted %0d requests after the reset", p, requests_accepted[p]));
       end
     end

@@ -142,6 +142,7 @@ package stt_tb_pkg;
   int span_ty;
   int span_tx;
   int hot_pct;
+  int far_pct;
   int hot_tiles[16][4];
   bit hot_ready;
 
@@ -226,6 +227,7 @@ package stt_tb_pkg;
     span_ty = 4;
     span_tx = 200;
     hot_pct = 50;
+    far_pct = 10;
     hot_ready = 0;
     mixed_miss_pct = 6;
     model_check = 0;
@@ -686,6 +688,13 @@ package stt_tb_pkg;
       base_tz = random_below(span_tz);
       base_ty = random_below(span_ty);
       base_tx = random_below(span_tx);
+
+      // reach every key bit now and then
+      if (chance(far_pct)) begin
+        base_tz = random_below(256);
+        base_ty = random_below(255);
+        base_tx = random_below(253);
+      end
 
       // revisit a few hot tiles
       if (!hot_ready) begin
