@@ -107,6 +107,12 @@ $(1)-check-floorplan-fault: $(BUILD)/$(1)/4_place.odb
 	  || { echo "fault: $$$$name was not flagged"; exit 1; }; done
 	@echo "fault: every damage was flagged"
 
+# Stage checks on a damaged copy, which must stop each fault
+$(1)-check-stage-fault: $(BUILD)/$(1)/4_place.odb
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) tests/cases/stage_fault.tcl > $(BUILD)/$(1)/logs/stage_fault.log 2>&1; \
+	  status=$$$$?; grep '^fault:' $(BUILD)/$(1)/logs/stage_fault.log; exit $$$$status
+
 # Equivalence of the placed netlist against the RTL
 $(1)-equiv: $(BUILD)/$(1)/4_place.odb
 	@FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_RTL="$(RTL_$(1))" \
@@ -117,7 +123,7 @@ $(1)-equiv: $(BUILD)/$(1)/4_place.odb
 $(1)-early: $(BUILD)/$(1)/4_place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff-early-$(EARLY_NAME_$(1))
 
-.PHONY: $(1)-check-floorplan $(1)-check-floorplan-fault $(1)-equiv $(1)-early
+.PHONY: $(1)-check-floorplan $(1)-check-floorplan-fault $(1)-check-stage-fault $(1)-equiv $(1)-early
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-place $(1)-route $(1)-abstract
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb

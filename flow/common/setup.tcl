@@ -62,7 +62,7 @@ proc save_stage {name} {
 # Stop on an open path, a misplaced macro or a cell off the supplies
 proc check_stage {} {
     tee -variable text {check_setup -verbose}
-    if {[regexp -line {^.*STA-\d+.*$} $text line]} {
+    if {[regexp -line {^(Warning: |\[(WARNING|ERROR) STA-).*$} $text line]} {
         error "check: $line"
     }
     set block [ord::get_db_block]
