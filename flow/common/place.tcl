@@ -11,11 +11,13 @@ estimate_parasitics -placement
 # Buffer the ports and repair slew, load and fanout
 buffer_ports
 repair_design
+adopt_fenced_cells
 detailed_placement
 
 # Repair setup
 estimate_parasitics -placement
 repair_timing -setup
+adopt_fenced_cells
 detailed_placement
 check_placement
 global_connect

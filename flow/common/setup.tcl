@@ -118,6 +118,37 @@ proc is_register {master} {
     return $::register_masters($name)
 }
 
+# Add repair cells to a fence group when every cell they connect to is in it
+# Repair puts its new cells in no group, and the legalizer would push them out of an exclusive fence.
+proc adopt_fenced_cells {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set groups {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[llength [$net getBTerms]]} { set groups {{}}; break }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour ne $inst} { lappend groups [$neighbour getGroup] }
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL" && [lindex $groups 0] ne ""} {
+                [lindex $groups 0] addInst $inst
+                incr adopted
+                set changed 1
+            }
+        }
+    }
+    puts "flow: $adopted repair cells joined their fence"
+}
+
 # Hierarchical paths of the module instances whose master matches a pattern
 proc module_paths {pattern} {
     set paths {}

@@ -7,6 +7,7 @@ set macro_masters {fakeram_256x64 fakeram7_128x64}
 # Synthesis
 set cell_vts {R L SL}
 set keep_hierarchy all
+set keep_borders {stt_grouper}
 
 # Floorplan
 set target_utilization 0.52
