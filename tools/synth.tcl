@@ -24,11 +24,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep the module borders for cell counts and fences; logic is still optimised across them
+# Keep the module borders for cell counts; logic is still optimised across them
 if {$keep_hierarchy eq "all"} {
     set_keep_hierarchy -all -across
 } else {
     set_keep_hierarchy {*}$keep_hierarchy
+}
+
+# Keep fenced modules whole, so that no logic of theirs moves into the parent
+if {[llength $keep_borders]} {
+    set_keep_hierarchy {*}$keep_borders
 }
 
 # Read the RTL
