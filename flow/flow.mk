@@ -25,7 +25,7 @@ EARLY_NAME_anqing_stt = top
 
 # Scripts every stage reads
 FLOW_COMMON = flow/common/kit.tcl flow/common/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) tools/tools.mk
-FLOW_SDC = $(wildcard sdc/*.sdc)
+level_sdc = sdc/stt_environment.sdc $(wildcard sdc/$(1)_*.sdc)
 
 # Write a stamp that changes only when the content of its inputs does
 define write_stamp
@@ -46,7 +46,7 @@ endef
 
 define level_rules
 # Synthesis
-$(BUILD)/$(1)/synth.stamp: $(RTL_$(1)) $(FLOW_SDC) flow/common/kit.tcl flow/$(1)/setup.tcl tools/synth.tcl FORCE
+$(BUILD)/$(1)/synth.stamp: $(RTL_$(1)) $(call level_sdc,$(1)) flow/common/kit.tcl flow/$(1)/setup.tcl tools/synth.tcl FORCE
 	$$(call write_stamp,$(INC_$(1)))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)/logs
@@ -57,7 +57,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@grep -A3 '^cells' $(BUILD)/$(1)/logs/synth.log || true
 
 # Floorplan, scan swap, power grid, placement and global route
-$(BUILD)/$(1)/1_floorplan.stamp: $(BUILD)/$(1)/synth.v flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/$(1)/1_floorplan.stamp: $(BUILD)/$(1)/synth.v flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
 	$$(call write_stamp)
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp
 	$$(call run_stage,$(1),floorplan)
@@ -72,12 +72,12 @@ $(BUILD)/$(1)/3_grid.stamp: $(BUILD)/$(1)/2_scan.odb flow/common/grid.tcl flow/$
 $(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/3_grid.stamp
 	$$(call run_stage,$(1),grid)
 
-$(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/3_grid.odb flow/common/place.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/3_grid.odb flow/common/place.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
 	$$(call write_stamp)
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	$$(call run_stage,$(1),place)
 
-$(BUILD)/$(1)/5_groute.stamp: $(BUILD)/$(1)/4_place.odb flow/common/route.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/$(1)/5_groute.stamp: $(BUILD)/$(1)/4_place.odb flow/common/route.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
 	$$(call write_stamp)
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.stamp
 	$$(call run_stage,$(1),route)
