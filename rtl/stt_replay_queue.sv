@@ -73,7 +73,10 @@ module stt_replay_queue
   logic                     bypass;
   logic                     head_leave;
   logic                     enqueue;
+  logic                     head_resolved;
   logic [PAYLOAD_W-1:0]     head_payload;
+  logic [LANES-1:0]         head_mask;
+  logic [TAG_W-1:0]         head_tag;
   logic [PAYLOAD_W-1:0]     done_even;
   logic [PAYLOAD_W-1:0]     done_odd;
   logic [REPLAY_DEPTH-1:0]  same_line_waiting;
@@ -99,17 +102,33 @@ module stt_replay_queue
   // Decide between bypass and queue
   assign queue_empty = (count == '0);
   assign bypass = queue_empty & in_valid & in_resolved & out_ready;
-  assign head_leave = ~queue_empty & entry_resolved[head] & out_ready;
+  assign head_leave = ~queue_empty & head_resolved & out_ready;
   assign enqueue = in_valid & ~bypass;
 
+  // Select the head by one-hot match, so that no index reaches past the
+  // last entry when the depth is not a power of two
+  always_comb begin
+    head_resolved = 1'b0;
+    head_payload = '0;
+    head_mask = '0;
+    head_tag = '0;
+    for (int index = 0; index < REPLAY_DEPTH; index++) begin
+      if (head == INDEX_W'(index)) begin
+        head_resolved = entry_resolved[index];
+        head_payload = entry_payload[index];
+        head_mask = entry_mask[index];
+        head_tag = entry_tag[index];
+      end
+    end
+  end
+
   // Feed the group port
-  assign head_payload = entry_payload[head];
   assign out_present = ~queue_empty | in_valid;
   assign out_valid = bypass | head_leave;
   assign out_frame = queue_empty ? in_payload[FRAME_W-1:0] : head_payload[FRAME_W-1:0];
   assign out_resident = queue_empty ? in_payload[FRAME_W] : head_payload[FRAME_W];
-  assign out_mask = queue_empty ? in_mask : entry_mask[head];
-  assign out_tag = queue_empty ? in_tag : entry_tag[head];
+  assign out_mask = queue_empty ? in_mask : head_mask;
+  assign out_tag = queue_empty ? in_tag : head_tag;
 
   // Return a credit for each group that leaves
   // The pulse is registered to keep this path out of the grouping loop.
