@@ -7,6 +7,24 @@ synth = "build/stt_part/synth.v"
 def = "build/stt_part/final.def"
 gds = "build/stt_part/final.gds"
 
+# Spine, clock and reset ports take the budget table of the constraints, whose
+# inside share is the same 60% of the period as the lane ports'
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["sdc/stt_part_func.sdc"]
