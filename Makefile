@@ -26,3 +26,7 @@ model:
 # run the reference model's own tests
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
+
+# everything that continuous integration runs
+ci:
+	bash scripts/ci.sh
