@@ -758,6 +758,7 @@ module stt_tb;
 
   // reset the core in traffic
   task automatic run_reset_core();
+    string outcome;
     int ticket;
     int cfg_ticket;
     int base_ticket;
@@ -838,11 +839,32 @@ module stt_tb;
     bench::traffic(0, TRAFFIC_RANDOM);
     bench::drain("traffic after the core reset");
     bench::check_counters();
+
+    // reset the core at each point of a register read
+    for (int delay = 0; delay < 8; delay++) begin
+      ticket = bench::queue_access(0, REG_STATUS, 0, 3'd2);
+      while (!ahb_started.exists(ticket)) begin
+        @(negedge core_clk);
+      end
+      bench::wait_cycles(2 * delay);
+      assert_core_reset();
+      bench::wait_access(ticket, status, data);
+      if (status == AHB_ABORTED || status == AHB_OKAY && data != 0) begin
+        fail($sformatf("a STATUS read cut by a core reset ended with response %0d, data %08h", status, data));
+      end
+      outcome = status == AHB_OKAY ? "OKAY" : "ERROR";
+      $display("cycle %0d: a STATUS read cut %0d cycles into it ended with %s", cycle, 2 * delay, outcome);
+      bench::wait_cycles(12);
+      release_core_reset();
+      bench::wait_cycles(20);
+    end
     bench::finish_run();
   endtask
 
   // reset the fab domain in traffic
   task automatic run_reset_fab();
+    string outcome;
+    bit waited;
     int ticket;
     int status;
     logic [31:0] data;
@@ -921,6 +943,39 @@ module stt_tb;
     bench::traffic(0, TRAFFIC_RANDOM);
     bench::drain("traffic after the fab resets");
     bench::check_counters();
+
+    // reset the core while an access waits for the bridge to clear
+    latency_min = 40;
+    latency_max = 40;
+    desc_blocked[6] = 1;
+    bench::traffic(1, TRAFFIC_RANDOM);
+    bench::wait_cycles(200);
+    ticket = bench::queue_access(1, bench::cfg_address(6), desc_cfg[6], 3'd2);
+    while (!window_open) begin
+      @(negedge core_clk);
+    end
+    bench::wait_cycles(8);
+    fab_rst_n = 0;
+    bench::wait_access(ticket, status, data);
+    bench::wait_cycles(7);
+    ticket = bench::queue_access(0, REG_STATUS, 0, 3'd2);
+    fab_rst_n = 1;
+    while (!ahb_started.exists(ticket)) begin
+      @(negedge core_clk);
+    end
+    bench::wait_cycles(10);
+    waited = !ahb_status.exists(ticket);
+    bench::traffic(0, TRAFFIC_RANDOM);
+    assert_core_reset();
+    bench::wait_access(ticket, status, data);
+    if (status == AHB_ABORTED || status == AHB_OKAY && (waited || data > 16)) begin
+      fail($sformatf("a STATUS read across a fab and a core reset ended with response %0d, data %08h", status, data));
+    end
+    outcome = status == AHB_OKAY ? "OKAY" : "ERROR";
+    $display("cycle %0d: a STATUS read that %0s for the bridge when the core reset came ended with %s", cycle, waited ? "waited" : "had not waited",
+             outcome);
+    bench::wait_cycles(12);
+    release_core_reset();
     bench::finish_run();
   endtask
 

@@ -174,6 +174,7 @@ module stt_tb_ahb
         address_command = ahb_queue.pop_front();
         address_command.first = was_in_reset;
         address_command.started = cycle;
+        ahb_started[address_command.ticket] = cycle;
         if (address_command.first) begin
           first_ticket[address_command.ticket] = 1;
         end

@@ -190,6 +190,7 @@ package stt_tb_pkg;
   int ahb_status[int];
   logic [31:0] ahb_rdata[int];
   bit first_ticket[int];
+  longint ahb_started[int];
 
   // stop on a failed check
   function automatic void fail(string message);
