@@ -984,7 +984,6 @@ module stt_tb;
     logic [23:0] error_keys[2];
     logic [23:0] keys[LANES];
     logic [63:0] entry;
-    logic [31:0] errors;
     request_t requests[$];
     bench::program_descriptors(8, 0);
     latency_min = 4;

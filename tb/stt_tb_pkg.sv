@@ -671,7 +671,7 @@ package stt_tb_pkg;
     endfunction
 
     // make lanes near one tile
-    static function automatic bit random_request(int part, inout request_t request, input logic [7:0] tag, input bit at_edges);
+    static function automatic bit random_request(inout request_t request, input logic [7:0] tag, input bit at_edges);
       int d;
       logic [31:0] cfg;
       int base_tz;
@@ -735,7 +735,7 @@ package stt_tb_pkg;
     endfunction
 
     // make overflowing lanes
-    static function automatic bit overflow_request(int part, inout request_t request, input logic [7:0] tag);
+    static function automatic bit overflow_request(inout request_t request, input logic [7:0] tag);
       int d;
       logic [31:0] cfg;
       int tile;
@@ -802,9 +802,9 @@ package stt_tb_pkg;
         TRAFFIC_HITS: return hit_request(part, request, tag, 0);
         TRAFFIC_MIXED: return hit_request(part, request, tag, mixed_miss_pct);
         TRAFFIC_WALKS: return walk_request(part, request, tag);
-        TRAFFIC_EDGES: return random_request(part, request, tag, 1);
-        TRAFFIC_OVERFLOW: return overflow_request(part, request, tag);
-        default: return random_request(part, request, tag, 0);
+        TRAFFIC_EDGES: return random_request(request, tag, 1);
+        TRAFFIC_OVERFLOW: return overflow_request(request, tag);
+        default: return random_request(request, tag, 0);
       endcase
     endfunction
 
