@@ -55,12 +55,12 @@ Page tables in L2
 
 The walk is two levels deep. Both tables are little-endian in L2.
 
-=================  ===================================  ==========================================
-Table              Address of the entry                 Entry
-=================  ===================================  ==========================================
+=================  =====================================  ==========================================
+Table              Address of the entry                   Entry
+=================  =====================================  ==========================================
 Directory          ``(dir_base << 12) + 8 * key[23:9]``   64 bits: ``[27:0]`` leaf-table page, ``[63]`` valid
 Leaf               ``(leaf_page << 12) + 4 * key[8:0]``   32 bits: ``[27:0]`` frame, ``[28]`` resident, ``[31]`` valid
-=================  ===================================  ==========================================
+=================  =====================================  ==========================================
 
 One leaf read is one 64-bit beat at ``(leaf_page << 12) + 8 * key[8:1]`` and
 returns both entries of the line, the even entry in bits ``[31:0]``.
@@ -151,9 +151,12 @@ With no contention, a request that hits shows its first group on
 ``grp_valid`` 6 cycles after the edge that accepted it, and the partition gives
 one group every cycle while ``grp_ready`` is high and the groups hit.
 
-``req_ready`` is low while ``core_rst_n`` is low, during the cache sweep that
-follows every reset (256 cycles), during a sweep started by ``ctl_inval``, while
-``ctl_hold`` is high, and while the skid slot is full.
+``req_ready`` is low while the partition's ``core_rst_n`` is low, during the
+cache sweep that follows every reset (256 cycles), during a sweep started by
+``ctl_inval``, while ``ctl_hold`` is high, and while the skid slot is full. At
+the top, the core reset reaches each partition through registered stages, so
+the lane ports of every partition stop within 3 cycles after ``core_rst_n``
+falls, and ``req_ready`` rises no earlier than 256 cycles after it rises.
 
 Walks and completions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -255,22 +258,28 @@ Registers are 32 bits wide and are reached over AHB-Lite on ``fab_clk``. An
 access other than a word access, an access to an address not listed below, and
 any access except to ``ID`` while the core domain is in reset, receive an ERROR
 response. Every register except ``ID`` lives in the core domain, so each access
-to one takes a few wait states for the crossing.
+to one takes a few wait states for the crossing. A write to a read-only
+register completes with OKAY and changes nothing. HREADYOUT is high during
+reset and idle cycles get a zero-wait OKAY, as AMBA requires.
 
-==========  ==================  ======  ===================================================================
-Offset      Name                Access  Contents
-==========  ==================  ======  ===================================================================
-0x000       ``ID``              RO      ``0x5354_0100``
-0x004       ``CTRL``            WO      ``[0]`` invalidate: write 1 to sweep both caches; reads as 0
-0x008       ``STATUS``          RO      ``[4:0]`` pending-walk table entries in use
-0x010       ``HIT_COUNT``       RO      leaf-cache hits of all partitions
-0x014       ``MISS_COUNT``      RO      leaf-cache misses of all partitions
-0x018       ``OVERFLOW_COUNT``  RO      overflow lanes of all partitions
-0x01C       ``WALK_COUNT``      RO      walks allocated in the pending-walk table
-0x020       ``AXI_ERROR_COUNT`` RO      walks ended by an AXI error response
-0x100+8n    ``DESC_CFG[n]``     RW      ``[0]`` valid, ``[7:4]`` shift_x, ``[11:8]`` shift_y, ``[15:12]`` shift_z
-0x104+8n    ``DESC_BASE[n]``    RW      ``[27:0]`` directory base page
-==========  ==================  ======  ===================================================================
+A write to ``DESC_CFG``, ``DESC_BASE`` or ``CTRL`` holds the bus in wait states
+until the block has drained, and draining needs every SM to take its groups. An
+SM that holds ``grp_ready`` low therefore holds the register bus too.
+
+==========  ===================  ======  ===================================================================
+Offset      Name                 Access  Contents
+==========  ===================  ======  ===================================================================
+0x000       ``ID``               RO      ``0x5354_0100``
+0x004       ``CTRL``             WO      ``[0]`` invalidate: write 1 to sweep both caches; reads as 0
+0x008       ``STATUS``           RO      ``[4:0]`` pending-walk table entries in use
+0x010       ``HIT_COUNT``        RO      leaf-cache hits of all partitions
+0x014       ``MISS_COUNT``       RO      leaf-cache misses of all partitions
+0x018       ``OVERFLOW_COUNT``   RO      overflow lanes of all partitions
+0x01C       ``WALK_COUNT``       RO      walks allocated in the pending-walk table
+0x020       ``AXI_ERROR_COUNT``  RO      walks ended by an AXI error response
+0x100+8n    ``DESC_CFG[n]``      RW      ``[0]`` valid, ``[7:4]`` shift_x, ``[11:8]`` shift_y, ``[15:12]`` shift_z
+0x104+8n    ``DESC_BASE[n]``     RW      ``[27:0]`` directory base page
+==========  ===================  ======  ===================================================================
 
 The counters wrap at 2\ :sup:`32`, are cleared by a core reset, and ignore writes.
 Unused bits read as zero. A core reset clears every ``DESC_CFG`` and ``DESC_BASE``,
@@ -323,4 +332,7 @@ Fab reset alone                                               the core domain ru
 First AHB access after a fab reset                            the bus leaves reset with ``ahb_hresetn``, on the same edge as
                                                               the slave, so the first address phase is taken
 AHB access while the core domain is in reset                  ERROR response, except for ``ID``
+Core reset while an access waits for the bridge, or for its   ERROR response
+clear handshake after a fab reset
+Overflow lanes of a request on an invalid descriptor          counted, with that descriptor's shifts
 ============================================================  ================================================================
