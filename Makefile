@@ -12,9 +12,10 @@ all: ci
 -include flow/flow.mk
 -include flow/anqing_stt.mk
 
-# check the RTL and bench against the locked limits
+# check the RTL and bench against the locked limits, at both levels
 bench:
-	signoff run signoff/anqing_stt.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/anqing_stt.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/stt_part.toml --only lock,design,bench --out $(BUILD)/signoff/bench-part
 
 mutants:
 	signoff run signoff/anqing_stt.toml --only mutants --out $(BUILD)/signoff/mutants
