@@ -31,5 +31,7 @@ set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 # Both resets are asynchronous and go straight to their reset synchronizers.
 # Each is bounded to one core_clk period, and its hold check is dropped
 # because the synchronizer releases the reset on its own clock.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

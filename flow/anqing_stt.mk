@@ -1,0 +1,102 @@
+# anqing_stt flow rules
+
+include tools/top.mk
+
+TOP_BUILD = $(BUILD)/anqing_stt
+TOP_THREADS := 4
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Partition views: the abstract from the partition flow, timing views written here
+PART_LEF ?= $(BUILD)/stt_part/stt_part.lef
+PART_DB ?= $(BUILD)/stt_part/4_place.odb
+PART_VIEWS = $(TOP_BUILD)/views
+PART_LIB ?= $(PART_VIEWS)/stt_part_slow.lib
+
+TOP_ENV = FLOW_LEVEL=anqing_stt FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_HOOKS=$(PNR_HOOKS) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)
+TOP_COMMON = flow/common/kit.tcl flow/common/setup.tcl flow/anqing_stt/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
+	tools/tools.mk tools/top.mk flow/anqing_stt.mk $(PART_LEF) $(PART_LIB)
+TOP_SDC = sdc/anqing_stt_func.sdc sdc/anqing_stt_shift.sdc sdc/anqing_stt_ports.sdc sdc/stt_environment.sdc
+
+# Run a layout stage script of the top
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "flow: anqing_stt $(1)"
+	@$(TOP_ENV) $(PNR_RUN) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@grep '^flow:\|^scan:\|^floorplan:' $(TOP_BUILD)/logs/$(1).log || true
+endef
+
+# Partition timing views, one corner a session
+$(PART_VIEWS)/views.stamp: $(PART_DB) flow/anqing_stt/views.tcl flow/common/kit.tcl flow/common/setup.tcl \
+		flow/stt_part/setup.tcl sdc/stt_part_func.sdc sdc/stt_part_ports.sdc sdc/stt_environment.sdc FORCE
+	$(call write_stamp)
+$(PART_VIEWS)/stt_part_%.lib: $(PART_VIEWS)/views.stamp
+	@mkdir -p $(@D)/logs
+	@echo "flow: stt_part $* timing view"
+	@FLOW_LEVEL=stt_part FLOW_BUILD=$(PART_VIEWS) FLOW_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PART_DB=$(PART_DB) VIEW_CORNER=$* VIEW_FILE=$@ $(PNR_RUN) flow/anqing_stt/views.tcl > $(@D)/logs/$*.log 2>&1 \
+	  || { tail -40 $(@D)/logs/$*.log; exit 1; }
+
+# Synthesis, with the partition as a cell of its slow view
+$(TOP_BUILD)/synth.stamp: $(RTL_anqing_stt) $(TOP_SDC) flow/common/kit.tcl flow/anqing_stt/setup.tcl \
+		tools/synth_top.tcl $(PART_LIB) FORCE
+	$(call write_stamp,$(INC_anqing_stt) $(PART_LIB))
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	@mkdir -p $(@D)/logs
+	@echo "flow: anqing_stt synthesis"
+	@$(TOP_ENV) SYNTH_RTL="$(RTL_anqing_stt)" SYNTH_INCLUDE="$(INC_anqing_stt)" $(SYNTH_TOP_RUN) \
+	  > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -40 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@grep -A3 '^cells' $(TOP_BUILD)/logs/synth.log || true
+
+# Floorplan, scan swap, power grid, placement and global route
+$(TOP_BUILD)/1_floorplan.stamp: $(TOP_BUILD)/synth.v flow/common/floorplan.tcl flow/anqing_stt/floorplan.tcl \
+		$(TOP_COMMON) $(TOP_SDC) FORCE
+	$(call write_stamp)
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.stamp
+	$(call top_stage,floorplan,flow/common/floorplan.tcl)
+
+$(TOP_BUILD)/2_scan.stamp: $(TOP_BUILD)/1_floorplan.odb flow/common/scan.tcl $(TOP_COMMON) FORCE
+	$(call write_stamp)
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_scan.stamp
+	$(call top_stage,scan,flow/common/scan.tcl)
+
+$(TOP_BUILD)/3_grid.stamp: $(TOP_BUILD)/2_scan.odb flow/common/grid.tcl flow/anqing_stt/grid.tcl $(TOP_COMMON) FORCE
+	$(call write_stamp)
+$(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/3_grid.stamp
+	$(call top_stage,grid,flow/common/grid.tcl)
+
+$(TOP_BUILD)/4_place.stamp: $(TOP_BUILD)/3_grid.odb flow/anqing_stt/place.tcl flow/anqing_stt/report.tcl \
+		$(TOP_COMMON) $(TOP_SDC) FORCE
+	$(call write_stamp)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
+	$(call top_stage,place,flow/anqing_stt/place.tcl)
+
+$(TOP_BUILD)/5_groute.stamp: $(TOP_BUILD)/4_place.odb flow/anqing_stt/route.tcl flow/anqing_stt/report.tcl \
+		$(TOP_COMMON) $(TOP_SDC) FORCE
+	$(call write_stamp)
+$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/5_groute.stamp
+	$(call top_stage,route,flow/anqing_stt/route.tcl)
+
+# Pictures of the placed layout and of the global route's congestion
+$(TOP_BUILD)/layout.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/5_groute.odb flow/anqing_stt/picture.tcl
+	@echo "flow: anqing_stt pictures"
+	@PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(PART_LEF) PICTURE_DEF=$(TOP_BUILD)/4_place.def PICTURE_LAYERS=M1-M7 \
+	  PICTURE_LAYOUT=$(TOP_BUILD)/layout.png PICTURE_CONGESTION=$(TOP_BUILD)/congestion.png \
+	  PICTURE_CONGESTION_TABLE=$(TOP_BUILD)/reports/congestion_map.csv $(PICTURE_RUN) flow/anqing_stt/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+
+# Early sign-off on the placed top
+anqing_stt-early: $(TOP_BUILD)/4_place.odb
+	signoff run signoff/anqing_stt.toml --early $(TOP_BUILD)/4_place.def --out $(BUILD)/signoff-early-top
+
+.PHONY: anqing_stt-views anqing_stt-synth anqing_stt-floorplan anqing_stt-scan anqing_stt-grid anqing_stt-place \
+	anqing_stt-route anqing_stt-pictures anqing_stt-early
+anqing_stt-views: $(PART_VIEWS)/stt_part_slow.lib $(PART_VIEWS)/stt_part_typical.lib $(PART_VIEWS)/stt_part_fast.lib
+anqing_stt-synth: $(TOP_BUILD)/synth.v
+anqing_stt-floorplan: $(TOP_BUILD)/1_floorplan.odb
+anqing_stt-scan: $(TOP_BUILD)/2_scan.odb
+anqing_stt-grid: $(TOP_BUILD)/3_grid.odb
+anqing_stt-place: $(TOP_BUILD)/4_place.odb
+anqing_stt-route: $(TOP_BUILD)/5_groute.odb
+anqing_stt-pictures: $(TOP_BUILD)/layout.png $(TOP_BUILD)/congestion.png

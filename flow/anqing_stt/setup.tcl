@@ -1,0 +1,74 @@
+# anqing_stt settings
+
+set top anqing_stt
+set flow_sdc sdc/anqing_stt_func.sdc
+set macro_masters {stt_part}
+set partition_master stt_part
+
+# Partition views
+# The abstract and the slow timing view come from the partition's placed
+# database. An empty timing view leaves the partition a black box in synthesis.
+proc macro_lef {master} { return $::env(PART_LEF) }
+proc macro_liberty {master} {
+    if {[info exists ::env(PART_LIB)]} { return $::env(PART_LIB) }
+    return ""
+}
+
+# Synthesis
+set cell_vts {R L SL}
+set keep_hierarchy all
+
+# Floorplan
+set target_utilization 0.58
+set partition_channel 2.0
+set die_end 1.0
+set spine_height 25.0
+set strip_height 2.0
+set keepout_size {40.0 8.0}
+set keepout_column 3
+set keepout_layers {M1 M2 M3 M4 M5 M6}
+set lane_ports {req_* grp_*}
+set west_ports {axi_* ahb_* core_clk core_rst_n fab_clk fab_rst_n scan_*}
+set west_layers {M4 M6}
+set pin_length 0.5
+set macro_halo 0.5
+set row_min_width 5.0
+set tap_distance 25
+
+# Placement regions: modules at the west end, and each column's stages
+set west_modules {stt_walker* stt_pwt* stt_walk_arb* stt_axi_master* stt_ahb_slave*
+                  stt_regs* stt_desc_table* stt_bridge_core* stt_bridge_fab* stt_reset_*}
+set column_modules {stt_column_arb* stt_spine_stage*}
+set spine_blockage_density 20
+
+# Scan
+set scan_enable_port scan_en
+set test_ports {scan_en scan_mode}
+
+# Wire values, with the mesh layers added
+set rc_script flow/anqing_stt/rc.tcl
+
+# Power grid
+# The deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen
+# leaves by default, so both connections get a wider cut pitch.
+set part_supply_layer M6
+set strap_m7_width 0.544
+set strap_m7_spacing 0.576
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.0
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 20.0
+set mesh_offset 4.0
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Placement and routing
+# M7 is left open over the spine as well as over the partitions and the
+# keep-out: a routing blockage there would also cut the M7 straps that join the
+# partitions' grid, and the spine's buses run on the horizontal layers.
+set place_density 0.58
+set signal_layers M1-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set port_buffer BUFx2_ASAP7_75t_R
