@@ -19,7 +19,15 @@ SCAN_MACROS = macros/fakeram_256x64.v macros/fakeram7_128x64.v
 
 RESET_LEVELS = stt_part anqing_stt
 RESET_FAULT = tests/faults/reset_sweep_row.patch
+RESET_NETLIST_stt_part ?= $(BUILD)/stt_part/final.v
+RESET_NETLIST_anqing_stt ?= $(BUILD)/anqing_stt/final.v $(BUILD)/stt_part/final.v
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Reset command of a level's netlist, then those of its hardened blocks
+define reset_netlist
+SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 scripts/reset_sim.py $(1) --out $(CHECKS_OUT)/reset-netlist/$(1) \
+  $(addprefix --cells ,$(SIM_CELL_MODELS)) $(addprefix --netlist ,$(RESET_NETLIST_$(1)))
+endef
 
 # Scan shift command of a level, with its netlist and chain file
 define scan_sim
@@ -29,13 +37,13 @@ SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 scripts/scan_sim.py $(1) --build $(
   $(addprefix --cells ,$(SIM_CELL_MODELS)) $(addprefix --model ,$(SCAN_MACROS)) --out $(3)
 endef
 
-.PHONY: checks checks-fault reset-sim reset-sim-fault check-targets check-targets-fault
+.PHONY: checks checks-fault reset-sim reset-sim-netlist reset-sim-fault check-targets check-targets-fault
 .PHONY: stt_part-scan-sim stt_part-scan-sim-fault anqing_stt-scan-sim
 
 # Every own check, for the sign-off run
 checks:
 	@status=0; \
-	for target in reset-sim stt_part-scan-sim anqing_stt-scan-sim check-targets; do \
+	for target in reset-sim reset-sim-netlist stt_part-scan-sim anqing_stt-scan-sim check-targets; do \
 	  $(CHECKS_MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -55,6 +63,13 @@ reset-sim:
 	  SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 scripts/reset_sim.py $$level --out $(CHECKS_OUT)/reset/$$level \
 	    $(addprefix --cells ,$(SIM_CELL_MODELS)) || status=1; \
 	done; \
+	exit $$status
+
+# The same benches on the final netlists, which are as pessimistic about unknowns as the cells
+reset-sim-netlist:
+	@status=0; \
+	$(call reset_netlist,stt_part) || status=1; \
+	$(call reset_netlist,anqing_stt) || status=1; \
 	exit $$status
 
 # The same with one register's reset taken out, which must fail at both levels

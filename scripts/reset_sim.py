@@ -4,12 +4,15 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
 import sys
 import threading
 from pathlib import Path
+
+from scan_sim import CheckError, rename_block, write_cell_models
 
 TIME_LIMIT = 600
 
@@ -34,27 +37,56 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of the RTL first")
     parser.add_argument("--cells", type=Path, action="append", default=[], help="kit cell model")
+    parser.add_argument("--netlist", type=Path, action="append", default=[],
+                        help="netlist in place of the RTL, then those of its hardened blocks")
     arguments = parser.parse_args()
 
-    command = os.environ.get("SIM_RTL_RUN", "")
+    variable = "SIM_NETLIST_RUN" if arguments.netlist else "SIM_RTL_RUN"
+    command = os.environ.get(variable, "")
     if not command:
-        fail("SIM_RTL_RUN is not set")
+        fail(f"{variable} is not set")
     top, bench = BENCHES[arguments.level]
     description = Path("designs") / f"{arguments.level}.json"
     if not description.is_file():
         fail(f"missing {description}")
     design = json.loads(description.read_text())
-    sources = list(design["files"])
-    for macro in design.get("macros", []):
-        models = macro.get("model", [])
-        models = [models] if isinstance(models, str) else models
-        sources += [model for model in models if model not in sources]
-    for path in sources + [bench] + [str(cell) for cell in arguments.cells]:
+    for path in [bench] + [str(cell) for cell in arguments.cells] + [str(netlist) for netlist in arguments.netlist]:
         if not Path(path).is_file():
             fail(f"missing {path}")
 
-    # Copy the RTL and apply the patch
+    # Take the RTL, or the package that the bench imports and the netlists
+    defined = set()
+    for netlist in arguments.netlist:
+        defined.update(re.findall(r"^module\s+(\S+)", netlist.read_text(), re.M))
+    if arguments.netlist:
+        sources = [source for source in design["files"] if source.endswith("_pkg.sv")]
+    else:
+        sources = list(design["files"])
+    for macro in design.get("macros", []):
+        models = macro.get("model", [])
+        models = [models] if isinstance(models, str) else models
+        if macro["name"] not in defined:
+            sources += [model for model in models if model not in sources]
+    for path in sources:
+        if not Path(path).is_file():
+            fail(f"missing {path}")
     arguments.out.mkdir(parents=True, exist_ok=True)
+    cells = [str(cell) for cell in arguments.cells]
+    if arguments.netlist:
+        names = set()
+        for netlist in arguments.netlist:
+            names.update(re.findall(r"\b\w+_ASAP7_75t_\w+\b", netlist.read_text()))
+        try:
+            cells = [str(path) for path in write_cell_models(arguments.cells, names, arguments.out)[0]]
+            blocks = [rename_block(block, arguments.out, arguments.netlist[0]) for block in arguments.netlist[1:]]
+        except CheckError as error:
+            fail(str(error))
+        sources += [str(netlist) for netlist in arguments.netlist[:1] + blocks]
+        say(f"{arguments.level}: netlists {' '.join(str(netlist) for netlist in arguments.netlist)}")
+
+    # Copy the RTL and apply the patch
+    if arguments.patch and arguments.netlist:
+        fail("a patch applies to the RTL, not to a netlist")
     if arguments.patch:
         if not arguments.patch.is_file():
             fail(f"missing {arguments.patch}")
@@ -73,7 +105,7 @@ def main():
 
     # Simulate
     file_list = arguments.out / "files.f"
-    file_list.write_text("\n".join([str(cell) for cell in arguments.cells] + sources + [bench]) + "\n")
+    file_list.write_text("\n".join(cells + sources + [bench]) + "\n")
     run = command.replace("{files}", str(file_list)).replace("{top}", top)
     log = arguments.out / f"{arguments.level}.log"
     say(f"{arguments.level}: {len(sources)} source files, bench {bench}, log {log}")
