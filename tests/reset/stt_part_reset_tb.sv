@@ -122,7 +122,7 @@ module stt_part_reset_tb;
   bit released = 0;
   int cycle = 0;
   int checked = 0;
-  int unknown_cycles = 0;
+  int failures = 0;
   string phase = "reset";
 
   always @(negedge core_clk) begin
@@ -132,8 +132,8 @@ module stt_part_reset_tb;
       checked++;
       names = unknown_outputs();
       if (names != "") begin
-        unknown_cycles++;
-        if (unknown_cycles <= 10) begin
+        failures++;
+        if (failures <= 10) begin
           $display("reset: FAIL cycle %0d (%s): unknown%s", cycle, phase, names);
         end
       end
@@ -152,7 +152,7 @@ module stt_part_reset_tb;
         seen_mask[grp_tag] = seen_mask[grp_tag] | grp_mask;
       end else begin
         $display("reset: FAIL group with tag %h matches no request", grp_tag);
-        unknown_cycles++;
+        failures++;
       end
     end
   end
@@ -259,7 +259,7 @@ module stt_part_reset_tb;
     end
     if (!done) begin
       $display("reset: FAIL requests still open after %0d cycles", 2 * SWEEP_CYCLES);
-      unknown_cycles++;
+      failures++;
     end
   endtask
 
@@ -318,13 +318,13 @@ module stt_part_reset_tb;
     repeat (8) @(negedge core_clk);
 
     // Report
-    $display("reset: %0d cycles checked, %0d groups, %0d hits, %0d misses, %0d walks, %0d failing cycles",
-             checked, groups, hits, misses, walk_count, unknown_cycles);
+    $display("reset: %0d cycles checked, %0d groups, %0d hits, %0d misses, %0d walks, %0d failures",
+             checked, groups, hits, misses, walk_count, failures);
     if (groups == 0 || hits == 0 || misses == 0 || walk_count == 0) begin
       $display("reset: FAIL the traffic missed a group, hit, miss or walk");
-      unknown_cycles++;
+      failures++;
     end
-    if (unknown_cycles != 0) begin
+    if (failures != 0) begin
       $error("reset: stt_part FAIL");
     end else begin
       $display("reset: stt_part PASS");
