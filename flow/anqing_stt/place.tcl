@@ -60,9 +60,9 @@ set_case_analysis 0 [get_ports $test_ports]
 adopt_cells
 detailed_placement
 
-# Repair setup
+# Repair setup, with a margin for the wires that global routing adds
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 adopt_cells
 detailed_placement
 check_placement

@@ -22,6 +22,7 @@ set keep_hierarchy all
 set target_utilization 0.58
 set partition_channel 2.0
 set die_end 1.0
+set core_margin 0.27
 set spine_height 25.0
 set strip_height 2.0
 set keepout_size {40.0 8.0}
@@ -68,6 +69,7 @@ set v8_cut_pitch 0.114
 # keep-out: a routing blockage there would also cut the M7 straps that join the
 # partitions' grid, and the spine's buses run on the horizontal layers.
 set place_density 0.58
+set place_setup_margin 50
 set signal_layers M1-M7
 set clock_layers M4-M7
 set top_routing_layer M7
