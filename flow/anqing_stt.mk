@@ -90,9 +90,9 @@ $(TOP_BUILD)/layout.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/5_groute.odb
 anqing_stt-early: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/anqing_stt.toml --early $(TOP_BUILD)/4_place.def --out $(BUILD)/signoff-early-top
 
-.PHONY: anqing_stt-views anqing_stt-synth anqing_stt-floorplan anqing_stt-scan anqing_stt-grid anqing_stt-place \
+.PHONY: anqing_stt-part-views anqing_stt-synth anqing_stt-floorplan anqing_stt-scan anqing_stt-grid anqing_stt-place \
 	anqing_stt-route anqing_stt-pictures anqing_stt-early
-anqing_stt-views: $(PART_VIEWS)/stt_part_slow.lib $(PART_VIEWS)/stt_part_typical.lib $(PART_VIEWS)/stt_part_fast.lib
+anqing_stt-part-views: $(PART_VIEWS)/stt_part_slow.lib $(PART_VIEWS)/stt_part_typical.lib $(PART_VIEWS)/stt_part_fast.lib
 anqing_stt-synth: $(TOP_BUILD)/synth.v
 anqing_stt-floorplan: $(TOP_BUILD)/1_floorplan.odb
 anqing_stt-scan: $(TOP_BUILD)/2_scan.odb
