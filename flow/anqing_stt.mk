@@ -87,8 +87,8 @@ $(TOP_BUILD)/layout.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/5_groute.odb
 	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
 # Early sign-off on the placed top
-anqing_stt-early: $(TOP_BUILD)/4_place.odb
-	signoff run signoff/anqing_stt.toml --early $(TOP_BUILD)/4_place.def --out $(BUILD)/signoff-early-top
+anqing_stt-early: $(TOP_BUILD)/4_place.odb anqing_stt-part-views
+	signoff run signoff/anqing_stt.toml --early $(TOP_BUILD)/4_place.def -D part_views=$(PART_VIEWS) --out $(BUILD)/signoff-early-top
 
 .PHONY: anqing_stt-part-views anqing_stt-synth anqing_stt-floorplan anqing_stt-scan anqing_stt-grid anqing_stt-place \
 	anqing_stt-route anqing_stt-pictures anqing_stt-early

@@ -2,10 +2,32 @@
 include = "signoff/anqing_stt.limits.toml"
 design = "designs/anqing_stt.json"
 
+# The partition's routed views; an early run points at the placed partition's
+[vars]
+part_views = "build/stt_part"
+
 [files]
 synth = "build/anqing_stt/synth.v"
 def = "build/anqing_stt/final.def"
 gds = "build/anqing_stt/final.gds"
+
+# Clock, reset, scan and shift-mode ports take the budget table of the
+# constraints, which gives every port a 400 ps outside share in func
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[mode]]
 name = "func"
@@ -27,7 +49,7 @@ model = ["macros/fakeram7_128x64.v"]
 name = "stt_part"
 lef = "build/stt_part/stt_part.lef"
 gds = "build/stt_part/final.gds"
-lib = { slow = "build/stt_part/stt_part_slow.lib", typical = "build/stt_part/stt_part_typical.lib", fast = "build/stt_part/stt_part_fast.lib" }
+lib = { slow = "$part_views/stt_part_slow.lib", typical = "$part_views/stt_part_typical.lib", fast = "$part_views/stt_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
