@@ -11,6 +11,7 @@ all: ci
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/anqing_stt.mk
+-include scripts/checks.mk
 
 # check the RTL and bench against the locked limits, at both levels
 bench:
