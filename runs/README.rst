@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow on a level, at the commit given. Slack is in
+ps at the slow corner with 5% derates and the specification's uncertainty.
+Before the clock tree the clocks are ideal. Overflow is global-route overflow.
+A dash means that the stage was not reached. Runs that decided something have
+a record in this folder, named by the run.
+
+===  =======  ==========  =============  =====  ===  =====  ========  ===  =========
+Run  Commit   Level       Stage reached  WNS    TNS  Hold   Overflow  DRC  Cell area
+===  =======  ==========  =============  =====  ===  =====  ========  ===  =========
+R01  bb2ff95  stt_part    synthesis      \-     \-   \-     \-        \-   7,967 um2
+P01  185df9d  stt_part    global route   +69.2  0    \-     0         \-   \-
+P02  185df9d  stt_part    global route   +56.6  0    \-     0         \-   \-
+P03  aebfab0  stt_part    global route   +51.5  0    \-     0         \-   8,790 um2
+P04  6e56eca  stt_part    global route   +42.4  0    \-     0         \-   \-
+P05  73f98b0  stt_part    global route   +10.0  0    \-     0         \-   8,831 um2
+P06  c760cd7  stt_part    placement      +56.5  0    \-     \-        \-   8,804 um2
+T01  31af342  anqing_stt  global route   +18.4  0    +13.0  0         \-   3,375 um2
+===  =======  ==========  =============  =====  ===  =====  ========  ===  =========
+
+Records:
+
+- R01, the replay queue depth: ``r01_replay_depth.rst``.
+- P01 to P06, the partition's first placements: ``p01_partition_place.rst``.
+- T01, the top's first placement and global route: ``t01_top_place.rst``.
