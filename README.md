@@ -10,7 +10,7 @@ AHB-Lite. The design is built in ASAP7 for 1.0 GHz.
 
 ![The placed top: eight partitions around the spine, the west block and the keep-out](runs/pictures/anqing_stt_place.png)
 
-The picture is the placed top of run T01 (commit `e3eb8b4`, see `runs/`).
+The picture is the placed top of run T01 (commit `31af342`, see `runs/`).
 
 ## Status
 
@@ -27,16 +27,16 @@ items stand in `signoff/pending` and in the table below.
 | Group rate over hits | 100% | 100% | `9a30cc6`, bench `test=workload` |
 | New walks per cycle, one-level, L2 at 8 cycles | 100% | 100% | `9a30cc6`, bench `test=workload` |
 | Partition cells (estimate 23,000) | at most 46,000 | 22,869 synthesized, 25,924 placed | `bb2ff95` R01; `c760cd7` P06 |
-| Top cells of its own (estimate 16,000) | at most 32,000 | 14,427 synthesized, 25,527 placed with 6,824 port buffers | `e3eb8b4` T01 |
+| Top cells of its own (estimate 16,000) | at most 32,000 | 14,427 synthesized, 25,527 placed with 6,824 port buffers | `31af342` T01 |
 | Placed setup slack at SS, partition (ideal clocks) | within 50 ps of the period | +56.5 ps | `c760cd7` P06 |
 | Grouping loop slack at SS, placed | 150 ps after routing | +158 ps placed, +165 ps at global route | `c760cd7` P06; P05 |
-| Placed setup slack at SS, top (ideal clocks) | within 50 ps of the period | +17.6 ps placed, +18.4 ps at global route | `e3eb8b4` T01 |
+| Placed setup slack at SS, top (ideal clocks) | within 50 ps of the period | +17.6 ps placed, +18.4 ps at global route | `31af342` T01 |
 | Global-route overflow, partition and top | none | 0 and 0 | P05; T01 |
 | Partition utilization | 52% starting | 51.6% floorplan, 53.6% placed | `c760cd7` P06 |
 | Top placement regions | 58% starting | 58.0% floorplan, 62.0% placed | T01 |
 | Whole spine and channels | reported | 16.6% floorplan, 17.8% placed | T01 |
 | Die aspect ratio | about 2:1 | 569.2 x 271.9 um, 2.09:1 | T01 |
-| SLVT share of cells | at most 32% | partition 2.0%, top 1.7% | P05; `e3eb8b4` T01 |
+| SLVT share of cells | at most 32% | partition 2.0%, top 1.7% | P05; `31af342` T01 |
 | Static IR drop | 0.75% partition, 2.25% top | not run yet | |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `ca83aa5`, bench |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `ca83aa5`, bench |
