@@ -36,7 +36,7 @@ items stand in `signoff/pending` and in the table below.
 | Top placement regions | 58% starting | 58.0% floorplan, 62.0% placed | T01 |
 | Whole spine and channels | reported | 16.6% floorplan, 17.8% placed | T01 |
 | Die aspect ratio | about 2:1 | 569.2 x 271.9 um, 2.09:1 | T01 |
-| SLVT share of cells | at most 32% | partition 2.0%, top 1.7% | P05; `31af342` T01 |
+| SLVT share of cells | at most 32% | partition 2.0% placed, top 3.7% placed | P05; `31af342` T01 |
 | Static IR drop | 0.75% partition, 2.25% top | not run yet | |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `ca83aa5`, bench |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `ca83aa5`, bench |
