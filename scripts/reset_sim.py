@@ -111,7 +111,10 @@ def main():
     say(f"{arguments.level}: {len(sources)} source files, bench {bench}, log {log}")
     lines = []
     with open(log, "w") as output:
-        process = subprocess.Popen(shlex.split(run), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            process = subprocess.Popen(shlex.split(run), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            fail(f"cannot start the simulator: {error}")
         timer = threading.Timer(TIME_LIMIT, process.kill)
         timer.start()
         for line in process.stdout:

@@ -490,7 +490,10 @@ def main():
     log = arguments.out / "scan_sim.log"
     say(f"simulating {cycles} cycles, log {log}")
     with open(log, "w") as output:
-        process = subprocess.Popen(shlex.split(run), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            process = subprocess.Popen(shlex.split(run), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            raise CheckError(f"cannot start the simulator: {error}")
         timer = threading.Timer(TIME_LIMIT, process.kill)
         timer.start()
         lines = []
