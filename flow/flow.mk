@@ -8,6 +8,15 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
 LEVELS ?= stt_part
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Kit files of the layout stream
+KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+MACRO_LEF_stt_part = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+BLACK_BOXES_stt_part = fakeram.*
+VIEW_CORNERS = slow typical fast
 
 FORCE:
 .PHONY: FORCE
@@ -87,6 +96,67 @@ $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/4_place.odb flow/common/abstract.tcl
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
 	$$(call run_stage,$(1),abstract)
 
+# Scan chains, clock tree, routing and the final layout
+$(BUILD)/$(1)/6_stitch.stamp: $(BUILD)/$(1)/4_place.odb flow/common/stitch.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
+	$$(call write_stamp)
+$(BUILD)/$(1)/6_stitch.odb: $(BUILD)/$(1)/6_stitch.stamp
+	$$(call run_stage,$(1),stitch)
+
+$(BUILD)/$(1)/7_cts.stamp: $(BUILD)/$(1)/6_stitch.odb flow/common/cts.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
+	$$(call write_stamp)
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.stamp
+	$$(call run_stage,$(1),cts)
+
+$(BUILD)/$(1)/8_route.stamp: $(BUILD)/$(1)/7_cts.odb flow/common/droute.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
+	$$(call write_stamp)
+$(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.stamp
+	$$(call run_stage,$(1),droute)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/8_route.odb flow/common/final.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
+	$$(call write_stamp)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	$$(call run_stage,$(1),final)
+
+# Layout stream of the final layout, with the kit's cells as instances
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py
+	@echo "flow: $(1) layout stream"
+	@python3 flow/common/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(KIT_TECH) \
+	  $$(addprefix --lef ,$(KIT_LEF) $(MACRO_LEF_$(1))) $$(addprefix --gds ,$(KIT_GDS)) \
+	  --black-box '$(BLACK_BOXES_$(1))' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/$(1)/logs/gds.log
+
+# Timing views, one corner a session, and the abstract of the routed layout
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/common/views.tcl
+	@echo "flow: $(1) $$* timing view"
+	@VIEW_CORNER=$$* FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/common/views.tcl > $(BUILD)/$(1)/logs/view_$$*.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/view_$$*.log; exit 1; }
+$(BUILD)/$(1)/final.lef: $(BUILD)/$(1)/final.odb flow/common/abstract.tcl
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "flow: $(1) abstract of the routed layout"
+	@ABSTRACT_STAGE=final FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_final.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/abstract_final.log; exit 1; }
+
+# Hand the top level the placed abstract only if the routed one is the same
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.lef $(BUILD)/$(1)/$(1).lef
+	@if diff -q -I '^#' $(BUILD)/$(1)/final.lef $(BUILD)/$(1)/$(1).lef > /dev/null; then \
+	  echo "flow: the routed abstract equals $(BUILD)/$(1)/$(1).lef"; \
+	else echo "flow: the routed abstract differs from $(BUILD)/$(1)/$(1).lef"; exit 1; fi
+
+# Picture of the routed layout
+runs/pictures/$(1).png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
+	@mkdir -p $$(@D)
+	@echo "flow: $(1) picture"
+	@FLOW_LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_FILE=$$@ PICTURE_WIDTH=480 \
+	  $(IMAGE_RUN) flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+
+# Sign-off of the level, in full
+$(1)-signoff: $(BUILD)/$(1)/final.gds
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+
 # Floorplan and scan target check, and its run on a damaged copy that must fail
 $(1)-check-floorplan: $(BUILD)/$(1)/4_place.odb
 	@CHECK_DEF=$(BUILD)/$(1)/4_place.def FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
@@ -125,6 +195,7 @@ $(1)-early: $(BUILD)/$(1)/4_place.odb
 
 .PHONY: $(1)-check-floorplan $(1)-check-floorplan-fault $(1)-check-stage-fault $(1)-equiv $(1)-early
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-place $(1)-route $(1)-abstract
+.PHONY: $(1)-stitch $(1)-cts $(1)-droute $(1)-final $(1)-gds $(1)-views $(1)-picture $(1)-signoff
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/2_scan.odb
@@ -132,6 +203,12 @@ $(1)-grid: $(BUILD)/$(1)/3_grid.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
 $(1)-route: $(BUILD)/$(1)/5_groute.odb
 $(1)-abstract: $(BUILD)/$(1)/$(1).lef
+$(1)-stitch: $(BUILD)/$(1)/6_stitch.odb
+$(1)-cts: $(BUILD)/$(1)/7_cts.odb
+$(1)-droute: $(BUILD)/$(1)/8_route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-picture: runs/pictures/$(1).png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

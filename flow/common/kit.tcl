@@ -31,3 +31,26 @@ proc cell_liberty {vt} {
 # Macro views
 proc macro_lef {master} { return $::platform_dir/lef/$master.lef }
 proc macro_liberty {master} { return $::platform_dir/lib/NLDM/$master.lib }
+
+# Liberty of a Vt flavour at a process corner (SS, TT, FF)
+# The FF corner ships a second release of one cell family with the same cells, so only the first is read.
+proc cell_liberty_at {vt process} {
+    set files {}
+    set families {}
+    foreach lib [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_${process}_nldm_*.lib*]] {
+        if {[string match *FAKE* $lib] || ![regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $lib] -> family]} continue
+        if {$family in $families} continue
+        lappend families $family
+        lappend files $lib
+    }
+    return $files
+}
+
+# Process corner of each timing corner
+set corner_process {slow SS typical TT fast FF}
+
+# Layout of the cells and the KLayout technology
+proc cell_gds {vt} { return $::platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set extraction_rules $platform_dir/rcx_patterns.rules
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -114,7 +114,7 @@ proc is_register {master} {
     set name [$master getName]
     if {![info exists ::register_masters($name)]} {
         set ::register_masters($name) [expr {![$master isBlock] && [$master isSequential]
-            && ![get_property [get_lib_cells $name] is_clock_gate]}]
+            && ![get_property [lindex [get_lib_cells $name] 0] is_clock_gate]}]
     }
     return $::register_masters($name)
 }
@@ -172,7 +172,7 @@ proc module_leaves {pattern} {
     return $leaves
 }
 
-# Core area and the share that cells and macros take
+# Core area and the share that cells and macros take, fill left out
 proc utilization {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -181,6 +181,7 @@ proc utilization {} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
     return [list $core_area $used [expr {100.0 * $used / $core_area}]]
@@ -223,24 +224,247 @@ proc report_modules {name} {
 }
 
 # Timing and size figures of a stage, with the grouping loop on its own
+# The loop's slack is given without the margin that protect_loop adds.
 proc report_stage {name} {
     set file $::build_dir/reports/${name}_timing.rpt
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
     report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+    set loop [loop_registers]
+    report_checks -path_delay max -from $loop -to $loop -group_path_count 3 -digits 1 > $::build_dir/reports/${name}_loop.rpt
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set loop_path [lindex [find_timing_paths -from $loop -to $loop -path_delay max] 0]
+    set loop_slack [expr {$loop_path eq "" ? "none" : [format %.1f [expr {[sta::time_sta_ui [$loop_path slack]] + $::loop_margin}]]}]
+    lassign [utilization] core_area used percent
+    set figures [format "stage %s wns %.1f tns %.1f hold %.1f loop %s area %.0f core %.0f utilization %.1f" \
+        $name $wns $tns $hold $loop_slack $used $core_area $percent]
+    puts "flow: $figures"
+    set channel [open $::build_dir/reports/${name}_figures.txt w]
+    puts $channel $figures
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes {
+            set line [format "corner %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $scene \
+                [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+            puts "flow: $line"
+            puts $channel $line
+        }
+    }
+    close $channel
+}
+
+# Kind of a repeater master: buffer, inverter, or empty for any other cell, looked up once a master
+proc repeater_kind {master} {
+    set name [$master getName]
+    if {![info exists ::repeater_kinds($name)]} {
+        set cell [lindex [get_lib_cells -quiet $name] 0]
+        set kind ""
+        if {$cell ne "" && [get_property $cell is_buffer]} { set kind buffer }
+        if {$cell ne "" && [get_property $cell is_inverter]} { set kind inverter }
+        set ::repeater_kinds($name) $kind
+    }
+    return $::repeater_kinds($name)
+}
+
+# Input and output pins of a repeater
+proc repeater_pins {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { set output $iterm } elseif {[$iterm isInputSignal]} { set input $iterm }
+    }
+    return [list $input $output]
+}
+
+# Next scan input or scan output behind a net, through buffers and inverters: {kind instance inversions}
+proc scan_successor {net out_port} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $out_port} { lappend found [list port "" 0] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [is_register [$inst getMaster]]} {
+            lappend found [list flop $inst 0]
+            continue
+        }
+        set kind [repeater_kind [$inst getMaster]]
+        if {$kind eq ""} continue
+        set output [[lindex [repeater_pins $inst] 1] getNet]
+        if {$output eq "NULL"} continue
+        foreach next [scan_successor $output $out_port] {
+            lassign $next what where inversions
+            lappend found [list $what $where [expr {$inversions + ($kind eq "inverter")}]]
+        }
+    }
+    return $found
+}
+
+# Scan chains as the netlist holds them: {index in out flops inversions} for each pair of scan ports
+# Every flop counts as one inversion, since the scan flops have only an inverted output.
+proc trace_scan_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    set index 0
+    foreach in_port $::scan_in_ports out_port $::scan_out_ports {
+        set net [[$block findBTerm $in_port] getNet]
+        set flops {}
+        set inversions 0
+        set visited [dict create]
+        while {1} {
+            set next [scan_successor $net $out_port]
+            if {[llength $next] != 1} {
+                error "scan: chain $index leads from net [$net getName] to [llength $next] scan inputs or outputs"
+            }
+            lassign [lindex $next 0] kind inst inverted
+            incr inversions $inverted
+            if {$kind eq "port"} break
+            if {[dict exists $visited $inst]} { error "scan: chain $index passes [$inst getName] twice" }
+            dict set visited $inst 1
+            lappend flops $inst
+            incr inversions
+            set net [[$inst findITerm QN] getNet]
+        }
+        lappend chains [list $index $in_port $out_port $flops $inversions]
+        incr index
+    }
+    return $chains
+}
+
+# Write the chains as the scan shift simulation reads them
+proc write_scan_chains {chains file} {
+    set channel [open $file w]
+    foreach chain $chains {
+        lassign $chain index in_port out_port flops inversions
+        puts $channel "chain $index in $in_port out $out_port length [llength $flops] inversions $inversions"
+        foreach inst $flops {
+            puts $channel "  [$inst getName]"
+        }
+        puts "scan: chain $index $in_port to $out_port, [llength $flops] flops, $inversions inversions"
+    }
+    close $channel
+}
+
+# Read LEF, and the Liberty of each named corner into a scene of its own
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    read_lef $::tech_lef
+    foreach vt $::cell_vts {
+        read_lef [cell_lef $vt]
+    }
+    foreach macro $::macro_masters {
+        read_lef [macro_lef $macro]
+    }
+    foreach corner $corners {
+        set process [dict get $::corner_process $corner]
+        set files {}
+        foreach vt $::cell_vts {
+            lappend files {*}[cell_liberty_at $vt $process]
+        }
+        foreach macro $::macro_masters {
+            lappend files {*}[macro_liberty $macro]
+        }
+        foreach lib $files {
+            read_liberty -corner $corner $lib
+        }
+        set ::corner_libraries($corner) $files
+    }
+}
+
+# Open the database of an earlier stage at the named corners, with its constraints
+proc open_stage_at {name corners} {
+    puts "flow: opening $name at [join $corners {, }]"
+    read_corner_libraries $corners
+    read_db $::build_dir/$name.odb
+    read_constraints
+}
+
+# Registers of the grouping loop
+set loop_margin 0
+proc loop_registers {} {
     set loop {}
     foreach path [module_paths $::fence_module] {
         foreach register $::loop_registers { lappend loop {*}[get_cells $path/$register*] }
     }
-    report_checks -path_delay max -from $loop -to $loop -group_path_count 3 -digits 1 > $::build_dir/reports/${name}_loop.rpt
-    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set loop_path [lindex [find_timing_paths -from $loop -to $loop -path_delay max] 0]
-    set loop_slack [expr {$loop_path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$loop_path slack]]]}]
-    lassign [utilization] core_area used percent
-    set figures [format "stage %s wns %.1f tns %.1f loop %s area %.0f core %.0f utilization %.1f" \
-        $name $wns $tns $loop_slack $used $core_area $percent]
-    puts "flow: $figures"
-    set channel [open $::build_dir/reports/${name}_figures.txt w]
-    puts $channel $figures
+    return $loop
+}
+
+# Hold the grouping loop to its own setup target in the repairs that follow
+# The ECO adds logic to the loop after the netlist is frozen, so the loop keeps
+# that much slack. A hook that sets a margin on the loop's paths records it in
+# loop_margin, which the stage reports take off again.
+proc protect_loop {} {
+    set ::loop_margin 0
+    run_hook loop_margin
+    puts "flow: grouping loop held to $::loop_margin ps of setup slack in repair"
+}
+
+# Skew and latency of the built tree at each corner
+proc report_clock_tree {name} {
+    set file $::build_dir/reports/${name}_clock.rpt
+    set channel [open $file w]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        puts $channel "corner $scene"
+        with_output_to_variable text { report_clock_skew -scenes $scene -digits 1 }
+        puts $channel $text
+        with_output_to_variable text { report_clock_skew -hold -scenes $scene -digits 1 }
+        puts $channel $text
+        with_output_to_variable text { report_clock_latency -scenes $scene -digits 1 }
+        puts $channel $text
+    }
     close $channel
+    puts "flow: clock tree of $name in $file"
+}
+
+# Read the constraints of every mode, each timed at the corners of the session
+# The first mode takes over the session's default mode and its scenes, and every
+# other mode gets a scene of its own at each corner, so that repairs see them all.
+proc read_mode_constraints {} {
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    set first [lindex $::flow_modes 0]
+    set sdc $::flow_sdc
+    foreach {mode ::flow_sdc} $::flow_modes {
+        set_mode $mode
+        read_constraints
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+        if {$mode eq $first} continue
+        set scenes [lmap scene [sta::scenes] { $scene name }]
+        foreach corner [array names ::corner_libraries] {
+            if {"${mode}_$corner" ni $scenes} {
+                define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+            }
+        }
+    }
+    set ::flow_sdc $sdc
+    set_mode $first
+}
+
+# Open the database of an earlier stage at the named corners, in every mode
+proc open_stage_modes {name corners} {
+    puts "flow: opening $name at [join $corners {, }] in modes [join [dict keys $::flow_modes] {, }]"
+    read_corner_libraries $corners
+    read_db $::build_dir/$name.odb
+    read_mode_constraints
+}
+
+# Check the routing against the rules and count the violations
+proc count_route_violations {file} {
+    drt::check_drc -output_file $file
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Extract the routed wires, keep them as SPEF and time them
+proc time_extracted {file} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $file
+    read_spef $file
 }

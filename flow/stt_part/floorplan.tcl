@@ -80,6 +80,32 @@ foreach macro [concat $row_macros [list $directory_macro]] {
 }
 set macro_top [expr {$y + [[[lindex $row_macros 0] getMaster] getHeight] / double($dbu)}]
 
+# Lay the M4 tracks through the SRAM pins
+# The macros stand on the core's edge, which puts their pins half a track off
+# the kit's M4 grid, and the router reaches a macro pin only on a track.
+# Tracks laid through the database stay where later steps find them.
+set layer [[ord::get_db_tech] findLayer M4]
+set grid [$block findTrackGrid $layer]
+lassign [$grid getGridPatternX 0] x_origin x_count x_step
+lassign [$grid getGridPatternY 0] y_origin y_count y_step
+set pin_centres {}
+foreach macro [concat $row_macros [list $directory_macro]] {
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend pin_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+set y_origin [expr {[lindex $pin_centres 0] % $y_step}]
+foreach centre $pin_centres {
+    if {($centre - $y_origin) % $y_step} { error "floorplan: SRAM pins lie on more than one M4 grid" }
+}
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $layer]
+$grid addGridPatternX $x_origin $x_count $x_step
+$grid addGridPatternY $y_origin [expr {([[$block getDieArea] yMax] - $y_origin) / $y_step + 1}] $y_step
+puts [format "floorplan: M4 tracks start at y = %.3f um, through %d SRAM pins" [expr {$y_origin / double($dbu)}] [llength $pin_centres]]
+
 # Lane ports on the outer edge, spine ports in the middle of the inner edge
 set lane_names {}
 foreach pattern $lane_ports {

@@ -2,6 +2,7 @@
 
 set top stt_part
 set flow_sdc sdc/stt_part_func.sdc
+set flow_modes {func sdc/stt_part_func.sdc shift sdc/stt_part_shift.sdc}
 set macro_masters {fakeram_256x64 fakeram7_128x64}
 
 # Synthesis
@@ -30,7 +31,7 @@ set tap_distance 25
 set keepouts {}
 set keepout_layers {}
 
-# Scan
+# Scan flop swap
 set scan_enable_port scan_en
 set scan_exempt {}
 
@@ -43,8 +44,32 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
 
+# Scan chains, stitched after placement
+set scan_in_ports {scan_in[0] scan_in[1]}
+set scan_out_ports {scan_out[0] scan_out[1]}
+set scan_column_width 2.5
+set scan_end_avoid {*/meta*}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_slew 60
+
+# Repair at both corners in both modes
+# The HB cells are kept out of synthesis with the other small sizes, but they
+# are the cheapest delay for hold at the SRAM inputs and the lane registers.
+set repair_corners {slow fast}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 50
+set setup_margin 0
+set hold_margin 5
+set routed_hold_margin 3
+
 # Grouping loop registers in the fenced module: remaining-lane mask and match matrix
+# The loop keeps this much setup slack at the slow corner for the ECO.
 set loop_registers {remaining held_pairs}
+set loop_setup_target 150
 
 # Equivalence: clocks, inputs held, and ports that layout drives
 set equiv_clocks {core_clk}

@@ -1,0 +1,25 @@
+# Timing view of a hardened level, one corner a session
+
+source flow/common/setup.tcl
+set corner $::env(VIEW_CORNER)
+puts "flow: $top timing view at the $corner corner"
+
+# Read the routed level at this corner alone
+# With several corners loaded, every view would get the slow corner's clock-to-output.
+read_corner_libraries [list $corner]
+read_db $build_dir/final.odb
+
+# Read the constraints without pin drivers and derates
+# A driving cell on the clock port would be counted into every arc of the
+# view, and the level above derates the view's arcs itself.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+rename set_timing_derate {}
+proc set_timing_derate {args} {}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/${top}_$corner.lib
+puts "flow: wrote $build_dir/${top}_$corner.lib"
