@@ -73,7 +73,8 @@
       "+test=pwt_full +seed=8",
       "+test=tile_edge +seed=9",
       "+test=overflow +seed=10",
-      "+test=model +seed=11"
+      "+test=model +seed=11",
+      "+test=protocol +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -353,9 +353,12 @@ module stt_tb;
           fail($sformatf("partition %0d has req_ready %0d grp_valid %0d during core reset", p, req_ready[p], grp_valid[p]));
         end
       end
-      if (axi_arvalid) begin
-        fail("ARVALID is high during core reset");
-      end
+    end
+
+    // The master's flops reset at the first edge that sees core_rst_n low, so
+    // ARVALID may be high at that edge but at no later one.
+    if (core_reset && cycle > core_reset_fell && axi_arvalid) begin
+      fail($sformatf("ARVALID is high at edge %0d of the core reset", cycle - core_reset_fell + 1));
     end
     if (!core_reset && cycle <= core_reset_rose + SWEEP_CYCLES) begin
       for (int p = 0; p < PARTS; p++) begin
@@ -446,6 +449,7 @@ module stt_tb;
       "pwt_full": run_pwt_full();
       "tile_edge": run_tile_edge();
       "model": run_model();
+      "protocol": run_protocol();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -543,6 +547,7 @@ module stt_tb;
     bench::set_descriptor(1, 32'h0000_0001, bench::region_page(1));
     bench::set_descriptor(2, 32'h0000_8881, bench::region_page(2));
     bench::set_descriptor(3, 32'h0000_F0F1, bench::region_page(3));
+    count_single_overflows();
     $display("cycle %0d: overflow traffic", cycle);
     bench::traffic(1, TRAFFIC_OVERFLOW);
     bench::wait_cycles(900);
@@ -554,6 +559,89 @@ module stt_tb;
     end
     bench::check_counters();
     bench::finish_run();
+  endtask
+
+  // read OVERFLOW_COUNT around single requests
+  task automatic count_single_overflows();
+    request_t requests[$];
+    request_t request;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int expected;
+    $display("cycle %0d: overflow counts of single requests in partition 0", cycle);
+
+    // no shift, every lane past 255
+    request = '0;
+    request.desc = 4'd1;
+    request.mask = 16'hFFFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      request.x[16 * lane +: 16] = 16'h0100 + 16'(lane);
+    end
+    requests.push_back(request);
+
+    // four active lanes
+    request.tag = 8'd1;
+    request.mask = 16'h00F0;
+    requests.push_back(request);
+
+    // no active lane
+    request.tag = 8'd2;
+    request.mask = 16'h0000;
+    requests.push_back(request);
+
+    // invalid descriptor, tx of 255 and 256
+    request.tag = 8'd3;
+    request.desc = 4'd15;
+    request.mask = 16'hFFFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      request.x[16 * lane +: 16] = 16'h03FC + 16'(lane % 2 == 0 ? 0 : 4 + lane);
+    end
+    requests.push_back(request);
+
+    // y alone, under the widest x and z shifts
+    request = '0;
+    request.tag = 8'd4;
+    request.desc = 4'd3;
+    request.mask = 16'hFFFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      request.x[16 * lane +: 16] = 16'hFFFF;
+      request.y[16 * lane +: 16] = lane % 2 == 0 ? 16'h00FF : 16'h0100;
+      request.z[16 * lane +: 16] = 16'hFFFF;
+    end
+    requests.push_back(request);
+
+    // z on one lane
+    request = '0;
+    request.tag = 8'd5;
+    request.desc = 4'd0;
+    request.mask = 16'hFFFF;
+    request.z[16 * 9 +: 16] = 16'h0100;
+    requests.push_back(request);
+
+    foreach (requests[i]) begin
+      bench::read_register(REG_OVERFLOW_COUNT, count_before);
+      send_queue[0].push_back(requests[i]);
+
+      // The last request repeats the first while grp_ready is low, so the grouper
+      // holds it for many cycles and must still count it once.
+      if (i == requests.size() - 1) begin
+        ready_held[0] = 1;
+        send_queue[0].push_back(requests[0]);
+        bench::wait_cycles(80);
+        ready_held[0] = 0;
+      end
+      bench::drain("a request with overflow lanes", 500, 1);
+      bench::read_register(REG_OVERFLOW_COUNT, count_after);
+      expected = bench::overflow_count(requests[i], desc_cfg[requests[i].desc]);
+      if (i == requests.size() - 1) begin
+        expected += bench::overflow_count(requests[0], desc_cfg[requests[0].desc]);
+      end
+      if (count_after - count_before != 32'(expected)) begin
+        fail($sformatf("OVERFLOW_COUNT rose by %0d for request %0d (mask %04h, descriptor %0d), which has %0d overflow lanes", count_after - count_before, i,
+                       requests[i].mask, requests[i].desc, expected));
+      end
+    end
+    $display("cycle %0d: OVERFLOW_COUNT rose by the right amount for each of %0d requests", cycle, requests.size());
   endtask
 
   // measure throughput and latency
@@ -775,16 +863,23 @@ module stt_tb;
     bench::wait_cycles(500);
 
     // leave a write waiting
+    arready_pct = 10;
     ticket = bench::queue_access(1, bench::cfg_address(5), CFG_DEFAULT, 3'd2);
     while (!window_open) begin
       @(negedge core_clk);
     end
     bench::wait_cycles(10);
+
+    // reset while a read address waits
+    while (!(axi_arvalid && !axi_arready) && !ahb_status.exists(ticket)) begin
+      @(negedge core_clk);
+    end
     if (ahb_status.exists(ticket)) begin
       fail("the descriptor write finished before the core reset, so no access waited across it");
     end
     bench::traffic(0, TRAFFIC_RANDOM);
     assert_core_reset();
+    arready_pct = 75;
     reset_start = cycle;
     bench::wait_access(ticket, status, data);
     if (status != AHB_ERROR) begin
@@ -866,6 +961,7 @@ module stt_tb;
     string outcome;
     bit waited;
     int ticket;
+    int read_ticket;
     int status;
     logic [31:0] data;
     logic [31:0] old_cfg;
@@ -918,7 +1014,16 @@ module stt_tb;
       fail($sformatf("the write cut off by the fab reset ended with response %0d", status));
     end
     bench::wait_cycles(7);
+
+    // Requests on descriptor 7 keep arriving around the next write, so an OKAY given
+    // before the write is applied shows as requests grouped with the old shape.
+    for (int p = 0; p < PARTS; p++) begin
+      for (int r = 0; r < 24; r++) begin
+        send_queue[p].push_back(bench::distinct_request(7, 16 * p + r % 8, 8'hA0 + 8'(r)));
+      end
+    end
     ticket = bench::queue_access(1, bench::cfg_address(7), next_cfg, 3'd2);
+    read_ticket = bench::queue_access(0, bench::cfg_address(7), 0, 3'd2);
     fab_rst_n = 1;
     bench::wait_access(ticket, status, data);
     if (status != AHB_OKAY) begin
@@ -927,7 +1032,10 @@ module stt_tb;
     if (!first_ticket.exists(ticket)) begin
       fail("the write did not start in the first cycle after ahb_hresetn rose");
     end
-    bench::expect_register(bench::cfg_address(7), next_cfg, "DESC_CFG[7] after the fab reset");
+    bench::wait_access(read_ticket, status, data);
+    if (status != AHB_OKAY || data != next_cfg) begin
+      fail($sformatf("DESC_CFG[7], read right behind its write after the fab reset, gave response %0d, %08h", status, data));
+    end
 
     // check the write is whole or lost
     bench::read_register(bench::cfg_address(6), data);
@@ -1090,6 +1198,8 @@ module stt_tb;
     bench::expect_register(bench::base_address(3), {4'b0, bench::region_page(3)}, "DESC_BASE[3]");
     bench::expect_register(bench::base_address(4), {4'b0, bench::region_page(21)}, "DESC_BASE[4]");
 
+    sweep_shape_change();
+
     // write while a group waits in an output register, which is not part of the drain
     ready_held[0] = 1;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1110,6 +1220,53 @@ module stt_tb;
     bench::drain("the held group");
     bench::check_counters();
     bench::finish_run();
+  endtask
+
+  // sweep shape writes across a request stream
+  task automatic sweep_shape_change();
+    logic [31:0] shapes[2];
+    request_t request;
+    int first_window;
+    int old_count;
+    int new_count;
+    shapes[0] = 32'h0000_0221;
+    shapes[1] = 32'h0000_0231;
+    bench::set_descriptor(9, shapes[0], bench::region_page(9));
+    latency_min = 10;
+    latency_max = 20;
+    first_window = window_number;
+    $display("cycle %0d: twelve shape writes swept across a request stream in partition 3", cycle);
+
+    // Lanes two apart form eight groups under shift 2 and four under shift 3, so
+    // every request shows which shape it was grouped with.
+    for (int r = 0; r < 160; r++) begin
+      request.desc = 4'd9;
+      request.tag = 8'(r);
+      request.mask = 16'hFFFF;
+      for (int lane = 0; lane < LANES; lane++) begin
+        request.x[16 * lane +: 16] = 16'(2 * lane + r % 2);
+        request.y[16 * lane +: 16] = 16'(r % 3);
+        request.z[16 * lane +: 16] = 16'd0;
+      end
+      send_queue[3].push_back(request);
+    end
+    bench::wait_cycles(100);
+    for (int w = 0; w < 12; w++) begin
+      bench::wait_cycles(w);
+      bench::write_register(bench::cfg_address(9), shapes[(w + 1) % 2]);
+    end
+    send_queue[3].delete();
+    bench::drain("the request stream");
+    old_count = 0;
+    new_count = 0;
+    for (int w = first_window; w < window_number; w++) begin
+      if (!window_old_count.exists(w) || window_old_count[w] == 0 || window_new_count[w] == 0) begin
+        fail($sformatf("descriptor write %0d met no request under one of its two shapes", w));
+      end
+      old_count += window_old_count[w];
+      new_count += window_new_count[w];
+    end
+    $display("cycle %0d: %0d requests of the stream finished under the shape before a write, %0d under the shape after it", cycle, old_count, new_count);
   endtask
 
   // fill the replay queues
@@ -1146,8 +1303,17 @@ module stt_tb;
   // fill the pending-walk table
   task automatic run_pwt_full();
     logic [31:0] status;
+    logic [23:0] keys[LANES];
     int fullest;
     bench::program_descriptors(8, 0);
+
+    // warm eight sets under one tag
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = 24'h000400 + 24'(2 * (lane % 8));
+    end
+    send_queue[0].push_back(bench::keyed_request(0, 8'h60, 16'hFFFF, keys));
+    bench::drain("eight lines of tag 2 in partition 0");
+
     latency_min = 50;
     latency_max = 70;
     arready_pct = 70;
@@ -1171,6 +1337,18 @@ module stt_tb;
         fail($sformatf("STATUS reads %08h", status));
       end
       fullest = int'(status[4:0]) > fullest ? int'(status[4:0]) : fullest;
+
+      // A miss that waits for the walk port sits beside hits of the same tag in other
+      // sets, which it would match if it were compared again with later read data.
+      if (poll == 12) begin
+        $display("cycle %0d: partition 0 mixes misses and hits of tag 2 with %0d table entries in use", cycle, status[4:0]);
+        for (int r = 0; r < 2; r++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            keys[lane] = 24'h000400 + 24'(2 * (lane % 2 == 0 ? lane / 2 : 8 + 8 * r + lane / 2));
+          end
+          send_queue[0].push_back(bench::keyed_request(0, 8'h61 + 8'(r), 16'hFFFF, keys));
+        end
+      end
     end
     bench::traffic(0, TRAFFIC_RANDOM);
     bench::drain("traffic behind a full pending-walk table");
@@ -1179,7 +1357,60 @@ module stt_tb;
       fail("STATUS never showed the pending-walk table full");
     end
     bench::check_counters();
+    check_walk_order();
     bench::finish_run();
+  endtask
+
+  // check each partition walks oldest first
+  task automatic check_walk_order();
+    logic [23:0] keys[LANES];
+    logic [39:0] expected[PARTS][$];
+    logic [39:0] seen[$];
+    int owner[longint];
+    logic [39:0] leaf;
+    $display("cycle %0d: walk order, 48 one-level misses in every partition behind a full table", cycle);
+    latency_min = 30;
+    latency_max = 90;
+    arready_pct = 100;
+    for (int p = 0; p < PARTS; p++) begin
+      send_queue[p].push_back(bench::same_key_request(p, 8'h70, 24'h0007FE));
+    end
+    bench::drain("the directory fills");
+
+    // One-level walks of distinct lines from one partition meet no merge and no
+    // second read, so the order of their reads at L2 is the order of their requests.
+    leaf_order.delete();
+    record_order = 1;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          keys[lane] = {15'd3, 8'(16 * r + lane), 1'(bench::random_below(2))};
+          leaf = bench::leaf_address(p, keys[lane]);
+          expected[p].push_back(leaf);
+          owner[longint'(leaf)] = p;
+        end
+        send_queue[p].push_back(bench::keyed_request(p, 8'h71 + 8'(r), 16'hFFFF, keys));
+      end
+    end
+    bench::drain("the ordered walks", 4000);
+    record_order = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      seen.delete();
+      foreach (leaf_order[i]) begin
+        if (owner.exists(longint'(leaf_order[i])) && owner[longint'(leaf_order[i])] == p) begin
+          seen.push_back(leaf_order[i]);
+        end
+      end
+      if (seen.size() != expected[p].size()) begin
+        fail($sformatf("partition %0d: %0d of its %0d lines were read", p, seen.size(), expected[p].size()));
+      end
+      foreach (seen[i]) begin
+        if (seen[i] != expected[p][i]) begin
+          fail($sformatf("partition %0d: walk %0d read %010h, but missing group %0d reads %010h", p, i, seen[i], i, expected[p][i]));
+        end
+      end
+    end
+    $display("cycle %0d: every partition's walks reached L2 in the order of their groups", cycle);
   endtask
 
   // straddle tile and line edges
@@ -1273,6 +1504,158 @@ module stt_tb;
     end
     $display("cycle %0d: partition 0 returned all %0d groups of the model's vectors", cycle, model_matched);
     bench::finish_run();
+  endtask
+
+  // replay the protocol models' traces
+  task automatic run_protocol();
+    bench::program_descriptors(8, 0);
+    latency_min = 20;
+    latency_max = 20;
+    arready_pct = 100;
+    ready_pct = 100;
+    protocol_fill_race();
+    protocol_merge_refusal();
+    protocol_bypass_order();
+    protocol_held_output();
+    bench::check_counters();
+    bench::finish_run();
+  endtask
+
+  // sweep a repeat lookup across its line's fill
+  task automatic protocol_fill_race();
+    logic [23:0] keys[LANES];
+    logic [23:0] key;
+    logic [39:0] leaf;
+    longint first;
+    longint again;
+    longint offset;
+    int earliest;
+    int latest;
+    earliest = 1000;
+    latest = -1000;
+    $display("cycle %0d: fill race in partition 0, a repeat lookup swept across the fill of its line", cycle);
+    bench::send_request(0, bench::same_key_request(0, 8'h20, 24'h000000), first);
+    bench::drain("the directory fill", 200);
+
+    for (int trial = 0; trial <= 24; trial++) begin
+      key = 24'h000100 + 24'(2 * trial);
+      for (int lane = 0; lane < LANES; lane++) begin
+        keys[lane] = lane < 8 ? key : key + 24'd1;
+      end
+      leaf = bench::leaf_address(0, key);
+      bench::send_request(0, bench::keyed_request(0, 8'(2 * trial), 16'hFFFF, keys), first);
+
+      // time the first fill alone
+      if (trial == 0) begin
+        bench::drain("the first fill", 200);
+        offset = beat_cycle[longint'(leaf)] - first;
+        $display("cycle %0d: line %06h read %0d cycles after its request was accepted", cycle, key[23:1], offset);
+      end else begin
+        bench::wait_until(first + offset + trial - 12);
+        bench::send_request(0, bench::same_key_request(0, 8'(2 * trial + 1), key), again);
+        bench::drain("a repeat lookup", 300, 1);
+        again -= beat_cycle[longint'(leaf)];
+        earliest = again < earliest ? int'(again) : earliest;
+        latest = again > latest ? int'(again) : latest;
+      end
+
+      // The phase holds one line per set and one fill at a time, so neither an
+      // eviction nor a dropped fill can explain a second read.
+      if (reads_of[longint'(leaf)] != 1) begin
+        fail($sformatf("line %06h was read %0d times, its repeat lookup accepted %0d cycles after the first read's beat", key[23:1],
+                       reads_of[longint'(leaf)], again));
+      end
+    end
+    $display("cycle %0d: repeat lookups accepted %0d to %0d cycles after their line's beat, every line read once", cycle, earliest, latest);
+  endtask
+
+  // sweep a second partition's miss across the first one's completion
+  task automatic protocol_merge_refusal();
+    logic [23:0] key;
+    logic [39:0] leaf;
+    longint first;
+    longint second;
+    longint offset;
+    int merged;
+    int refused;
+    merged = 0;
+    refused = 0;
+    $display("cycle %0d: merge race, partition 0 misses on partition 1's line as its walk completes", cycle);
+    for (int p = 0; p < 2; p++) begin
+      send_queue[p].push_back(bench::same_key_request(0, 8'h30, 24'h0003FE));
+    end
+    bench::drain("the directory fills", 200);
+
+    for (int trial = 0; trial <= 24; trial++) begin
+      key = 24'h000200 + 24'(2 * trial);
+      leaf = bench::leaf_address(0, key);
+      bench::send_request(1, bench::same_key_request(0, 8'(trial), key), first);
+      if (trial == 0) begin
+        bench::drain("the first walk", 200);
+        offset = beat_cycle[longint'(leaf)] - first;
+        continue;
+      end
+      bench::wait_until(first + offset + trial - 22);
+      bench::send_request(0, bench::same_key_request(0, 8'(trial), key), second);
+      bench::drain("partition 0's request beside a completing walk", 300, 1);
+      if (reads_of[longint'(leaf)] == 1) begin
+        merged++;
+      end else begin
+        refused++;
+      end
+    end
+    $display("cycle %0d: %0d second misses merged into the walk, %0d read the line again after it completed", cycle, merged, refused);
+    if (merged == 0 || refused == 0) begin
+      fail("the sweep did not cross the completion of the first walk");
+    end
+  endtask
+
+  // keep later hits behind an older waiting group
+  task automatic protocol_bypass_order();
+    logic [23:0] keys[LANES];
+    logic [39:0] near;
+    longint first;
+    longint later;
+    $display("cycle %0d: bypass order, hits of a completed line behind a group that still waits", cycle);
+    near = bench::leaf_address(0, 24'h000300);
+    slow_lines.push_back(bench::leaf_address(0, 24'h000302));
+    slow_latency = 160;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = lane < 5 ? 24'h000300 : lane < 10 ? 24'h000302 : 24'h000301;
+    end
+    bench::send_request(0, bench::keyed_request(0, 8'h40, 16'hFFFF, keys), first);
+    while (!beat_cycle.exists(longint'(near))) begin
+      @(core_tick);
+    end
+    bench::wait_cycles(12);
+    bench::send_request(0, bench::same_key_request(0, 8'h41, 24'h000300), later);
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = lane < 8 ? 24'h000301 : 24'h000300;
+    end
+    bench::send_request(0, bench::keyed_request(0, 8'h42, 16'hFFFF, keys), later);
+    bench::drain("hits behind a waiting group", 400);
+    if (reads_of[longint'(near)] != 1) begin
+      fail($sformatf("line 000180 was read %0d times", reads_of[longint'(near)]));
+    end
+    slow_lines.delete();
+  endtask
+
+  // hold the output register while hits arrive
+  task automatic protocol_held_output();
+    logic [23:0] keys[LANES];
+    $display("cycle %0d: hits while partition 0 holds grp_ready low", cycle);
+    ready_held[0] = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = 24'h000100 + 24'(2 * (lane % 4));
+    end
+    send_queue[0].push_back(bench::keyed_request(0, 8'h50, 16'hFFFF, keys));
+    send_queue[0].push_back(bench::same_key_request(0, 8'h51, 24'h000300));
+    bench::wait_cycles(40);
+    if (!grp_valid[0]) begin
+      fail("partition 0 shows no group while grp_ready is held low");
+    end
+    ready_held[0] = 0;
+    bench::drain("the held hits", 200);
   endtask
 
 endmodule

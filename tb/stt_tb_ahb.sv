@@ -56,9 +56,15 @@ module stt_tb_ahb
     return command.write && command.size == 3'd2 && (is_descriptor(command.address) || command.address == REG_CTRL);
   endfunction
 
+  // spot writes that wait for a drain
+  function automatic bit holds_block(ahb_command_t command);
+    return command.write && command.size == 3'd2 && (is_descriptor(command.address) || command.address == REG_CTRL && command.data[0]);
+  endfunction
+
   function automatic void open_window(ahb_command_t command);
     if (command.write && command.size == 3'd2 && is_descriptor(command.address)) begin
       window_open = 1;
+      window_opened = cycle;
       window_index = int'(command.address[6:3]);
       window_base = command.address[2];
       window_value = command.data;
@@ -100,6 +106,12 @@ module stt_tb_ahb
   endfunction
 
   function automatic void complete(ahb_command_t command, int status, logic [31:0] data);
+    // Such a write crosses two synchronizer stages each way, two core cycles in and two
+    // fab cycles back, around a hold of at least HOLD_CYCLES.
+    if (status == AHB_OKAY && holds_block(command) && cycle - command.started < HOLD_CYCLES + 7) begin
+      fail($sformatf("a write of %08h to %03h ended with OKAY %0d cycles after its address phase, before any drain could finish", command.data,
+                     command.address, cycle - command.started));
+    end
     close_window(command, status);
     ahb_rdata[command.ticket] = data;
     ahb_status[command.ticket] = status;

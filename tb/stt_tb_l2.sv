@@ -109,6 +109,9 @@ module stt_tb_l2
 
     if (page[27]) begin
       leaf_reads++;
+      if (record_order) begin
+        leaf_order.push_back(address);
+      end
     end else begin
       directory_reads++;
     end
@@ -120,6 +123,11 @@ module stt_tb_l2
     read.address = address;
     read.id = id;
     read.due = cycle + latency_min + bench::random_below(latency_max - latency_min + 1);
+    foreach (slow_lines[i]) begin
+      if (slow_lines[i] == address) begin
+        read.due = cycle + slow_latency;
+      end
+    end
     pending.push_back(read);
     busy[id] = 1;
     outstanding++;
@@ -134,6 +142,9 @@ module stt_tb_l2
     busy[read.id] = 0;
     outstanding--;
     last_progress = cycle;
+    if (!beat_cycle.exists(longint'(read.address))) begin
+      beat_cycle[longint'(read.address)] = cycle;
+    end
     if (bench::l2_error(read.address)) begin
       error_beats++;
       if (read.address[39]) begin

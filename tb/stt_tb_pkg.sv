@@ -18,6 +18,9 @@ package stt_tb_pkg;
   localparam logic [11:0] REG_DESC = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h5354_0100;
 
+  // the top holds a drain at least this long
+  localparam int HOLD_CYCLES = 16;
+
   // register fields
   localparam logic [31:0] CFG_BITS = 32'h0000_FFF1;
   localparam logic [31:0] CFG_DEFAULT = 32'h0000_0221;
@@ -87,6 +90,7 @@ package stt_tb_pkg;
     int new_lookups;
     int old_overflows;
     int new_overflows;
+    bit after_hold;
   endclass
 
   // run state
@@ -110,6 +114,7 @@ package stt_tb_pkg;
   bit window_base;
   logic [31:0] window_value;
   int window_number;
+  longint window_opened;
   longint window_last_old[int];
   longint window_first_new[int];
   int window_old_count[int];
@@ -124,6 +129,8 @@ package stt_tb_pkg;
   traffic_t traffic_kind[PARTS];
   bit presenting[PARTS];
   logic [3:0] presented_desc[PARTS];
+  longint last_accepted[PARTS];
+  longint hold_ended[PARTS];
   int request_pct;
   int ready_pct;
   int stall_pct;
@@ -182,6 +189,11 @@ package stt_tb_pkg;
   int outstanding;
   int outstanding_max;
   int reads_of[longint];
+  longint beat_cycle[longint];
+  logic [39:0] slow_lines[$];
+  int slow_latency;
+  bit record_order;
+  logic [39:0] leaf_order[$];
   longint known_pages[longint];
 
   // AHB master
@@ -212,6 +224,7 @@ package stt_tb_pkg;
     window_base = 0;
     window_value = 0;
     window_number = 0;
+    window_opened = 0;
     request_pct = 60;
     ready_pct = 80;
     stall_pct = 0;
@@ -237,6 +250,8 @@ package stt_tb_pkg;
     latency_max = 30;
     arready_pct = 75;
     error_dir_region = -1;
+    slow_latency = 0;
+    record_order = 0;
     ahb_tickets = 0;
     for (int d = 0; d < DESCS; d++) begin
       desc_blocked[d] = 0;
@@ -252,6 +267,8 @@ package stt_tb_pkg;
       mixed_ty[p] = 8'd16;
       ready_low_cycles[p] = 0;
       hit_latency[p] = -1;
+      last_accepted[p] = -1;
+      hold_ended[p] = -1;
     end
     clear_after_core_reset();
   endfunction
@@ -279,6 +296,7 @@ package stt_tb_pkg;
     outstanding = 0;
     outstanding_max = 0;
     reads_of.delete();
+    beat_cycle.delete();
     known_pages.delete();
   endfunction
 
@@ -388,6 +406,12 @@ package stt_tb_pkg;
 
     static function automatic logic [39:0] leaf_line_address(logic [27:0] leaf_page, logic [23:0] key);
       return {leaf_page, 12'b0} + {29'b0, key[8:1], 3'b000};
+    endfunction
+
+    static function automatic logic [39:0] leaf_address(int d, logic [23:0] key);
+      logic [63:0] entry;
+      entry = l2_read(directory_address(desc_base[d], key));
+      return leaf_line_address(entry[27:0], key);
     endfunction
 
     // walk one key through L2
@@ -500,6 +524,7 @@ package stt_tb_pkg;
       entry.old_groups = form_groups(request, desc_cfg[d], desc_base[d]);
       entry.old_lookups = desc_cfg[d][0] ? entry.old_groups.size() : 0;
       entry.old_overflows = overflow_count(request, desc_cfg[d]);
+      entry.after_hold = hold_ended[part] >= window_opened;
       if (window_open && window_index == d) begin
         entry.window = window_number;
         entry.new_alive = 1;
@@ -508,6 +533,7 @@ package stt_tb_pkg;
         entry.new_overflows = overflow_count(request, cfg_after_window(d));
       end
       requests_accepted[part]++;
+      last_accepted[part] = cycle;
       if (entry.old_groups.size() != 0) begin
         scoreboard[part].push_back(entry);
       end else begin
@@ -545,6 +571,12 @@ package stt_tb_pkg;
       if (entry.old_alive && entry.new_alive) begin
         window_either_count[w]++;
         return;
+      end
+      // A request accepted before its partition dropped req_ready for the hold was in the
+      // pipeline when the hold arrived, so the drain must have finished it under the old value.
+      if (!entry.old_alive && !entry.after_hold) begin
+        fail($sformatf("descriptor write %0d: a request accepted at cycle %0d, before req_ready fell for the hold, finished under the new descriptor",
+                       w, entry.accepted));
       end
       if (entry.old_alive) begin
         window_old_count[w]++;
@@ -822,6 +854,15 @@ package stt_tb_pkg;
       return request;
     endfunction
 
+    // make lanes on one key
+    static function automatic request_t same_key_request(int d, logic [7:0] tag, logic [23:0] key);
+      logic [23:0] keys[LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        keys[lane] = key;
+      end
+      return keyed_request(d, tag, 16'hFFFF, keys);
+    endfunction
+
     // make lanes on given keys
     static function automatic request_t keyed_request(int d, logic [7:0] tag, logic [15:0] mask, logic [23:0] keys[LANES]);
       request_t request;
@@ -838,6 +879,23 @@ package stt_tb_pkg;
 
     static task automatic wait_cycles(int count);
       repeat (count) @(core_tick);
+    endtask
+
+    static task automatic wait_until(longint when);
+      while (cycle < when) begin
+        @(core_tick);
+      end
+    endtask
+
+    // present a request and wait for it
+    static task automatic send_request(int part, request_t request, output longint accepted);
+      longint count;
+      count = requests_accepted[part];
+      send_queue[part].push_back(request);
+      while (requests_accepted[part] == count) begin
+        @(core_tick);
+      end
+      accepted = last_accepted[part];
     endtask
 
     static function automatic int queue_access(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size);
@@ -949,11 +1007,14 @@ package stt_tb_pkg;
     endtask
 
     // wait for every request
-    static task automatic drain(string what);
+    static task automatic drain(string what, int limit = 0, bit quiet = 0);
       bit busy;
       longint start;
       start = cycle;
       do begin
+        if (limit > 0 && cycle - start > limit) begin
+          fail($sformatf("%s did not drain in %0d cycles", what, limit));
+        end
         busy = outstanding != 0;
         for (int p = 0; p < PARTS; p++) begin
           if (scoreboard[p].size() != 0 || send_queue[p].size() != 0 || presenting[p]) begin
@@ -964,7 +1025,9 @@ package stt_tb_pkg;
           @(core_tick);
         end
       end while (busy);
-      $display("cycle %0d: drained %s in %0d cycles", cycle, what, cycle - start);
+      if (!quiet) begin
+        $display("cycle %0d: drained %s in %0d cycles", cycle, what, cycle - start);
+      end
     endtask
 
     // compare the design's counters

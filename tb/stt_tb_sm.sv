@@ -27,6 +27,7 @@ module stt_tb_sm
   group_t waiting_group;
   longint valid_since;
   int stall_left;
+  int ready_low_run;
   logic [7:0] next_tag;
 
   initial begin
@@ -44,6 +45,7 @@ module stt_tb_sm
     waiting_group = '0;
     valid_since = -1;
     stall_left = 0;
+    ready_low_run = 0;
     next_tag = 0;
   end
 
@@ -70,6 +72,16 @@ module stt_tb_sm
     busy = req_valid && !accepted;
     if (req_valid && !req_ready && !core_reset) begin
       ready_low_cycles[part]++;
+    end
+
+    // note the end of a hold
+    if (!req_ready) begin
+      ready_low_run++;
+    end else begin
+      if (ready_low_run >= HOLD_CYCLES) begin
+        hold_ended[part] = cycle;
+      end
+      ready_low_run = 0;
     end
 
     if (core_reset) begin
