@@ -29,8 +29,10 @@ Review of the plan
      - P3 issues a group only with a replay credit, and a credit returns when
        an entry leaves. The bypass needs an empty queue and a free output
        register.
-     - Planned: ``test=replay_full`` (slow L2, 16 distinct missing lines, more
-       traffic, ``grp_ready`` stalls) and the Murphi cycle model.
+     - ``test=replay_full`` (slow L2, four requests of 16 missing lines in
+       each partition, then traffic with ``grp_ready`` stalls),
+       ``test=protocol`` (hits while ``grp_ready`` holds the output register)
+       and the credit trace of the Murphi cycle model.
    * - 2
      - With 15 PWT entries busy, A is granted in cycle t and takes the last
        entry in t+1, while the arbiter still sees one free and grants B. B
@@ -38,8 +40,8 @@ Review of the plan
      - High
      - The 4:1 stage grants only while the free entries outnumber the grants
        not yet compared.
-     - Planned: ``test=pwt_full`` (slow L2 keeping the PWT full) and both Murphi
-       models.
+     - ``test=pwt_full`` (slow L2, ``STATUS`` shows all 16 entries in use) and
+       the grant trace of the Murphi message model.
    * - 3
      - With in-order release, one miss in 16 groups costs about 7 cycles of a
        21-cycle round trip, and the rate falls to about 0.64 groups per cycle.
@@ -47,8 +49,8 @@ Review of the plan
      - The one-group-per-cycle target is measured over hits, and the rate at a
        stated miss rate is recorded. ``REPLAY_DEPTH`` is set after the first
        synthesis.
-     - Planned: ``test=workload`` (``group_rate_pct``) and
-       ``test=workload_miss`` (recorded rate).
+     - ``test=workload``: ``group_rate_pct`` of 100 over hits, and the rate
+       recorded with misses.
    * - 4
      - A two-level walk needs two reads, so at one AR per cycle it peaks at half
        a walk per cycle. With L2 slower than 12 cycles, even one-level walks fall
@@ -56,8 +58,8 @@ Review of the plan
      - Medium
      - The walk target holds for one-level walks with an 8-cycle L2. Two-level
        walks and a slow L2 are recorded only.
-     - Planned: ``test=workload`` (``walk_rate_pct``), ``test=walk_two_level``
-       and ``test=walk_slow_l2`` (40-cycle L2, recorded).
+     - ``test=workload``: ``walk_rate_pct`` of 100, and the rates recorded for
+       two-level walks and for a 40-cycle L2.
    * - 5
      - Keys 0x000100 and 0x000101 share a line but were walked twice and filled
        into two ways of one set. A group that read the tags between a
@@ -66,9 +68,10 @@ Review of the plan
      - Walks, merges and completions match on the line. Completions are
        compared with the groups in P4 and P5, and a fill rewrites a way that
        already holds its line.
-     - Planned: ``test=tile_edge``, which checks at the AXI port that no line is
-       read twice while a read of it is outstanding, and an RTL assertion that
-       no set holds a line twice.
+     - ``test=tile_edge`` (one line from three partitions read once) and
+       ``test=protocol`` (a repeat lookup swept across the fill of its line,
+       every line read once). Every run fails a line read again while its read
+       is outstanding.
    * - 6
      - A walk issued under the old table base returns after a descriptor write
        and an invalidation and fills the swept cache with the old frame. A
@@ -77,8 +80,9 @@ Review of the plan
      - High
      - Descriptor writes and invalidations are applied only when the block is
        quiet: hold, drain the partitions and the PWT, update, sweep, release.
-     - Planned: ``test=desc_update`` (rewrite and invalidate in mid-traffic with
-       a slow L2, later results checked against the new table).
+     - ``test=desc_update`` (shape, valid bit and base rewritten and the caches
+       swept in traffic with a 40-cycle L2, later results checked against the
+       new table).
    * - 7
      - After a core reset alone with 16 reads outstanding, the first new walk
        reuses ARID 0 and takes the old read's beat. A fab reset during a bridge
@@ -88,8 +92,8 @@ Review of the plan
      - ``core_rst_n`` is the AXI interface's ``ARESETn``, so L2 resets with the
        core. The bridge's holding registers have no reset, and a fab reset drops
        only the request.
-     - Planned: ``test=reset_core`` and ``test=reset_fab``, each in mid-traffic
-       with an access in the first cycle after the reset.
+     - ``test=reset_core`` and ``test=reset_fab``, each in mid-traffic with an
+       access in the first cycle after the reset.
    * - 8
      - A directory read that returned SLVERR filled the directory cache with
        undefined data, and a later miss under that entry returned a wrong
@@ -97,8 +101,9 @@ Review of the plan
      - High
      - Completions carry an error bit. An error completion resolves its groups
        as frame zero, not resident, and fills neither cache.
-     - Planned: ``test=axi_error`` (error responses on directory and leaf reads,
-       then accesses under the same directory entry).
+     - ``test=axi_error`` (error beats on directory and leaf reads carry a
+       valid-looking entry, then the same lines without errors) and the error
+       trace of the Murphi models.
    * - 9
      - The macros have no reset. After a core reset a lookup hits a tag from
        before it, and after power-up X tags reach control outputs in four-state
@@ -106,8 +111,8 @@ Review of the plan
      - High
      - A sweep of both caches starts when a core reset ends, and ``req_ready``
        stays low until it finishes.
-     - Planned: ``test=reset_core`` with new tables after the reset, and the
-       four-state reset simulation.
+     - ``test=reset_core`` (new tables after the reset) and the four-state
+       reset simulation, ``make reset-sim``.
    * - 10
      - The widest section of the spine carries about 500 signals, which need
        23 um at 22 tracks per um, against the 20 um planned. Column 3 needs about
@@ -116,8 +121,8 @@ Review of the plan
      - The spine is 25 um tall, which leaves a 17 um corridor beside the
        keep-out. The specification counts 484 signals (22.0 um) and 235 past
        the keep-out (10.7 um).
-     - Planned: global route of the top with no overflow, and its congestion
-       map in the run records.
+     - Run T01: global route of the top with no overflow, and its congestion
+       map.
    * - 11
      - 5,400 scan flops take 1,970 um2, which leaves 0.081 um2 for each other
        cell, below the smallest gate. Macro channels of 3.2 um cannot carry
@@ -125,8 +130,8 @@ Review of the plan
      - Medium
      - The partition is planned at 138 x 118 um with 5 um macro channels, and
        is sized again from the first synthesis.
-     - Planned: placement of ``stt_part`` at 52% with its macro row, and its
-       global route with no overflow.
+     - Runs P01 to P06: ``stt_part`` placed at 53.2 to 53.8% with its macro
+       row, and global routes with no overflow in P01 to P05.
    * - 12
      - A grouping loop spread over the 130 um lane datapath adds about 190 ps
        of wire to about 700 ps of logic and register overhead. The ECO adds 65
@@ -135,8 +140,8 @@ Review of the plan
      - P3 is one fenced cluster in the middle of the datapath, its loop holds
        only the mask and the matrix, and it keeps 150 ps of slack after routing.
        The ECO spares sit inside the fence.
-     - Planned: slow-corner slack of the loop after placement and after
-       routing, reported alone in the run records.
+     - Run P05: the loop at +167 ps after placement and +165 ps after global
+       route. The slack after routing has not been run.
    * - 13
      - The 20 mW of SRAM in each partition lies in a band beside the spine, near
        3 W/mm2. The top's drop there was estimated at 2.4 to 4.9%, against a
@@ -144,20 +149,21 @@ Review of the plan
      - Medium
      - The drop is split as 0.75% in the partition and 2.25% at the top, with
        bump sources and wide M8 and M9 straps over the band.
-     - Planned: the sign-off IR drop at both levels.
+     - The sign-off check ``ir`` at both levels, not yet run.
    * - 14
      - Over the spine and channels, the top's 2,400 um2 of cells are far below
        58% utilization, because routing sets the spine's height.
      - Medium
      - 58% is held in the top's placement regions, and the utilization over
        the whole spine is reported with its reason.
-     - Planned: the floorplan script, which reports both figures.
+     - Run T01: 58.0% in the placement regions and 16.6% over the spine and
+       channels, from the floorplan script.
    * - 15
      - Each lane port at the top needs a buffer, 6,824 in all, and no
        rows were left between the die edge and the partitions.
      - Medium
      - A strip of rows 2 um tall runs along the north and the south die edge.
-     - Planned: the sign-off electrical check of the top.
+     - The sign-off check ``electrical`` of the top, not yet run.
 
 Second review of the plan
 -------------------------
@@ -184,7 +190,10 @@ adopted.
        arrived and every stage, the queue and the fill buffer are empty. The
        top ignores it for 16 cycles, longer than the 10-cycle round trip, and
        then waits for all eight and an empty PWT.
-     - Planned: ``test=desc_update`` with back-to-back writes in mid-traffic.
+     - ``test=desc_update``: back-to-back writes in traffic, and twelve shape
+       writes swept across a request stream in partition 3, in which a request
+       accepted before ``req_ready`` fell for the hold must finish under the
+       old shape.
    * - 17
      - A miss in P5 waited for ``walk_req_ready`` while the PWT was full. Held
        for a second cycle, it compared tags whose macro read data is valid only
@@ -194,8 +203,9 @@ adopted.
      - Every miss enters the replay queue, with a walk-unsent bit unless an
        older waiting entry has its line. Walks leave from the queue, oldest
        unsent first, and P5 never waits. A completion clears the bit.
-     - Planned: ``test=pwt_full`` with long ``walk_req_ready`` stalls, and the
-       Murphi cycle model.
+     - ``test=pwt_full`` (misses beside hits of the same tag in other sets
+       while the table is full, and each partition's walks reaching L2 oldest
+       first) and the Murphi cycle model.
    * - 18
      - In ``shift`` both clocks run at 100 MHz but were declared asynchronous,
        so no hold was checked where a ``fab_clk`` flop feeds a ``core_clk``
@@ -205,8 +215,9 @@ adopted.
      - The ``fab_clk`` flops lead their top segment, a ``DLLx1`` lock-up latch
        stands before the first ``core_clk`` flop, and the ``shift`` SDC makes
        both clocks one synchronous group.
-     - Planned: the scan shift simulation through every chain, and hold in
-       ``shift`` at sign-off.
+     - The scan shift simulation, ``make stt_part-scan-sim`` and ``make
+       anqing_stt-scan-sim``. Hold in ``shift`` at sign-off has not been run.
+       The bench holds scan off.
    * - 19
      - The overflow flags were counted in P1, so their copies in P2 and the
        grouper had no load and synthesis removed them. The ECO needs them in
@@ -215,8 +226,9 @@ adopted.
      - High
      - ``stat_overflow`` is taken from the grouper's flags when a request is
        loaded, so the flags stay in the netlist.
-     - Planned: ``test=overflow`` (``OVERFLOW_COUNT`` at the grouper load), and
-       the ECO revision's sign-off.
+     - ``test=overflow`` (``OVERFLOW_COUNT`` read around single requests, one
+       of them held in the grouper). The ECO revision's sign-off has not been
+       run.
    * - 20
      - A fab reset fell while the core side still held the acknowledge of a
        finished write. The reset fab side took that acknowledge for its next
@@ -229,8 +241,10 @@ adopted.
        in wait states. After a core reset the core side waits to see the request
        low. Accesses other than ``ID`` get ERROR during a core reset, and one in
        flight when it arrives ends with ERROR.
-     - Planned: ``test=reset_fab`` and ``test=reset_core`` with register
-       accesses across each reset.
+     - ``test=reset_fab`` (a fab reset while a descriptor write waits for the
+       drain, then a write with a read right behind it) and
+       ``test=reset_core`` (a core reset while a write waits, and at each
+       point of a register read).
    * - 21
      - With ``fab_rst_n`` as the bus ``HRESETn``, the master left reset two
        ``fab_clk`` edges before the slave's synchronizer released it, and the
@@ -238,5 +252,5 @@ adopted.
      - Medium
      - The synchronized fab reset leaves the block as ``ahb_hresetn``, the
        bus's ``HRESETn``, so master and slave leave reset on the same edge.
-     - Planned: ``test=reset_fab`` with an access in the first cycle after
-       the reset.
+     - ``test=reset_fab``: a read and a write, each in the first cycle after
+       ``ahb_hresetn`` rises.
