@@ -60,7 +60,7 @@
       "tests/cases/model_requests.memh",
       "tests/cases/model_groups.memh"
     ],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=traffic +seed=1",
