@@ -5,8 +5,9 @@ The plan of Anqing-STT was reviewed before design work, against the customer's
 requirements only. Each finding below was shown with a concrete failing case,
 and the specification carries its fix. Severity is High where the fault loses
 a result, hangs a port or breaks a limit, and Medium where it costs throughput
-or margin. No covering run has been made yet, so every entry in the last column
-is planned. Bench runs are named by their ``test`` argument.
+or margin. The last column names the bench run, model, layout run or script
+that covers each finding, and says where that has not run yet. Bench runs are
+named by their ``test`` argument, layout runs by their name in the run table.
 
 Review of the plan
 ------------------
@@ -181,10 +182,13 @@ adopted.
      - Fix
      - Covered by
    * - 16
-     - The drain condition was not defined at the ports. The top raises the
-       hold for a second descriptor write a few cycles after ending the first,
-       takes an empty report still in the status stages, and updates the shadow
-       tables while a request accepted before the hold is in P1.
+     - The idle block takes a descriptor write that changes a tile shape. Every
+       partition reports empty, so the top updates its table one cycle after
+       it sends the hold, while the hold is still on its way to column 3. SM 3's
+       request is accepted in that gap, reads the old shape in P1, misses, and
+       is walked with the new descriptor, so it returns a wrong frame that is
+       cached under the new descriptor. The status wires carried only counts,
+       so no wire reported empty at all.
      - High
      - Each partition reports ``stat_quiet`` only after ``ctl_hold`` has
        arrived and every stage, the queue and the fill buffer are empty. The

@@ -155,8 +155,8 @@ one group every cycle while ``grp_ready`` is high and the groups hit.
 cache sweep that follows every reset (256 cycles), during a sweep started by
 ``ctl_inval``, while ``ctl_hold`` is high, and while the skid slot is full. At
 the top, the core reset reaches each partition through registered stages, so
-the lane ports of every partition stop within 3 cycles after ``core_rst_n``
-falls, and ``req_ready`` rises no earlier than 256 cycles after it rises.
+the lane ports of a partition in column c (partitions c and c + 4) stop
+within c + 2 cycles after ``core_rst_n`` falls, 5 cycles at most, and ``req_ready`` rises no earlier than 256 cycles after it rises.
 
 Walks and completions
 ~~~~~~~~~~~~~~~~~~~~~
