@@ -21,22 +21,25 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 20 20 34
+   :widths: 11 12 17 14 20 26
 
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, estimate
+     - Cells, synthesized
      - Macros
    * - Partition
      - ``stt_part``
      - ``u_part0`` to ``u_part7``
      - 23,000
+     - 22,869 (run R01)
      - 6 x ``fakeram_256x64``, 1 x ``fakeram7_128x64``
    * - Top
      - ``anqing_stt``
      - one
      - 16,000 of its own
+     - 14,427 of its own (run T01)
      - none
 
 Partitions 0 to 3 form the north row from west to east, and partitions 4 to 7
@@ -49,9 +52,10 @@ Shared sizes are in the package ``stt_pkg``. The RTL names kit cells only inside
 five wrappers: ``stt_sram_256x64``, ``stt_sram_128x64``, ``stt_clock_gate``
 (an ICG cell), ``stt_sync`` (a two-flop synchronizer) and ``stt_reset_sync``.
 
-Each level is signed off for the base revision (configurations ``stt_part`` and
-``anqing_stt``) and for the ECO revision (``stt_part-eco`` and
-``anqing_stt-eco``), against the specification's limits.
+Each level is to be signed off for the base revision (configurations
+``stt_part`` and ``anqing_stt``) and for the ECO revision (``stt_part-eco`` and
+``anqing_stt-eco``), against the specification's limits. No level has been
+signed off yet.
 
 Clocks, resets and modes
 ------------------------
@@ -95,18 +99,21 @@ Resets
 ~~~~~~
 
 The reset inputs are ``core_rst_n`` and ``fab_rst_n``, both active low.
-``core_rst_n`` is also ``ARESETn`` of the AXI4 interface. ``fab_rst_n`` is the raw reset request of the
-fab domain. Each is asserted asynchronously and released through
-``stt_reset_sync`` in its domain. The synchronized fab reset leaves the
-block as ``ahb_hresetn``, which is the AHB-Lite bus's ``HRESETn``, so that the
-bus master and the slave leave reset on the same ``fab_clk`` edge and the first
-address phase after reset is taken.
+``core_rst_n`` is also ``ARESETn`` of the AXI4 interface. ``fab_rst_n`` is the
+raw reset request of the fab domain. Each is asserted asynchronously and
+released through ``stt_reset_sync`` in its domain. The synchronized fab reset
+leaves the block as ``ahb_hresetn``, which is the AHB-Lite bus's ``HRESETn``,
+so that the bus master and the slave leave reset on the same ``fab_clk`` edge
+and the first address phase after reset is taken.
 
-The top carries the synchronized core reset to the partitions through
-registered stages in the spine. A partition therefore sees a synchronous reset
-on its ``core_rst_n`` pin. All other registers use a synchronous reset, because
-ASAP7 has no scan flop with an asynchronous reset. Data registers that a valid
-bit qualifies have no reset, and control state has one.
+The top carries the synchronized core reset east along the spine through one
+register for each column, as the completion bus travels, so partition pins in
+column ``c`` see it ``c + 1`` edges after the synchronizer. A partition
+therefore sees a synchronous reset on its ``core_rst_n`` pin, and the interface
+description gives the cycle by which its lane ports stop. All other registers
+use a synchronous reset, because ASAP7 has no scan flop with an asynchronous
+reset. Data registers that a valid bit qualifies have no reset, and control
+state has one.
 
 A core reset while the fab domain runs has these effects:
 
@@ -114,9 +121,11 @@ A core reset while the fab domain runs has these effects:
   empty. Groups in flight are lost.
 * L2 resets its side of the AXI4 interface with the core, so no read beat from
   before the reset reaches the walker after it and the ARIDs can be reused at
-  once.
+  once. ``axi_arvalid`` and ``axi_rready`` fall as soon as the reset asserts.
 * The counters, the descriptor table and the partitions' shadow tables are
-  cleared. All descriptors are then invalid until software writes them again.
+  cleared to zero, so every descriptor is invalid, with zero shifts and a zero
+  base, until software writes it again. The descriptor registers sit behind
+  clock gates, which open during reset so that the reset reaches them.
 * ``req_ready`` stays low during the reset and during the 256-cycle sweep that
   starts when the reset ends. The sweep clears all leaf tags and directory
   entries, because the macros have no reset.
@@ -135,9 +144,9 @@ A fab reset while the core domain runs has these effects:
   registers have no reset and the fab reset drops only the request, so a
   register write in flight is applied whole or not at all.
 * After the reset, the fab half runs a clear handshake before it raises any new
-  request. It waits until the core half reports, through a synchronizer, that it
-  sees the request low and has no operation running. New AHB accesses are held
-  in wait states until then.
+  request. It waits until the core half has reported, through a synchronizer,
+  for eight ``fab_clk`` cycles in a row, that it sees the request low and has
+  no operation running. New AHB accesses are held in wait states until then.
 
 Modes
 ~~~~~
@@ -196,11 +205,11 @@ Pipeline
        replay credit.
    * - P4
      - ``stt_lookup``
-     - Registers the group and drives its set index to the seven macros.
+     - Registers the group, drives its set index to the seven macros and
+       compares its line with the fill buffer and the arriving completion.
    * - P5
      - ``stt_lookup``
-     - Compares four tags, selects the way, decides hit or miss and compares
-       the group's line with an arriving completion.
+     - Compares four tags, selects the way and decides hit or miss.
    * - P6
      - ``stt_replay_queue``, ``stt_grp_port``
      - Sends a hit to the output register when the queue is empty, and queues
@@ -221,8 +230,8 @@ The hit latency counts edges from the one that accepts a request:
    * - 2
      - P2 loads the match matrix.
    * - 3
-     - The grouper loads the matrix and presents the first group during the
-       next cycle.
+     - The grouper loads the matrix and its first group, and presents that
+       group during the next cycle.
    * - 4
      - P4 loads the group and drives the macro addresses.
    * - 5
@@ -230,9 +239,16 @@ The hit latency counts edges from the one that accepts a request:
    * - 6
      - The output register loads and ``grp_valid`` rises.
 
-A request that hits therefore shows its first group 6 cycles after acceptance.
-The specification's limit is 8 cycles, which leaves 2 cycles for a register
-stage if the floorplan needs one.
+A request that hits therefore shows its first group 6 cycles after acceptance,
+which the workload run of the testbench measures. The specification's limit
+is 8 cycles, which leaves 2 cycles for a register stage if the floorplan needs
+one.
+
+Completions arrive on the ``walk_done_*`` pins and are registered there by
+``stt_done_port`` before the replay queue, P5 and the fill buffer use them,
+because the completion fans out to every queue entry, both lookup stages and
+the fill buffer. Only the compare with the group in P4 also uses the pins, so
+that a group that leaves P4 as a completion arrives still takes its result.
 
 Grouping loop
 ~~~~~~~~~~~~~
@@ -252,20 +268,26 @@ three steps:
 Because key equality is transitive, no lane of the selected row can have left
 in an earlier group. The row is therefore the same mask that the broadcast would
 give, and the group sequence matches the reference cycle by cycle. The loop's
-registers are the remaining-lane mask and the matrix. It is about a dozen gate
-levels (estimate), well inside one cycle. It needs no multicycle path and no
-timing exception.
+registers are the remaining-lane mask (``remaining``) and the grouper's held
+copy of the matrix (``held_pairs``, the 120 bits above the diagonal). The first
+group of a request is picked from P2's matrix as it loads, and every group is
+presented from registers. The loop needs no multicycle path and no timing
+exception. It was estimated at about a dozen gate levels, and run P05 found it
+11 cells deep.
 
 The grouper loads the next request's matrix from P2 at the same edge at which
 it issues the last group of the current request, so a stream of one-group
 requests still gives one group per cycle. A request with an empty mask is
-loaded and takes one grouper cycle, in which no group is issued. The grouper issues no group in a cycle in which
-``lookup_stall`` is high or it holds no replay credit.
+loaded and takes one grouper cycle, in which no group is issued. The grouper
+issues no group in a cycle in which ``lookup_stall`` is high or it holds no
+replay credit.
 
 P3 is placed as one fenced cluster in the middle of the lane datapath. The loop
 reaches across the datapath only at a load, and the load enable drives the
-clock gates of the P2 register instead of its flops. The loop must keep 150 ps
-of setup slack at the slow corner after routing, for the ECO.
+clock gate of the held matrix instead of its flops. The loop must keep 150 ps
+of setup slack at the slow corner after routing, for the ECO. With ideal clocks
+it had +158 ps after placement (run P06) and +165 ps after global route (run
+P05). It has not been timed after routing yet.
 
 Leaf and directory caches
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,31 +346,44 @@ mask. Lookups stall for those two cycles. The way is chosen in this order:
 
 The fill buffer has two entries. When it is full, a new fill is dropped, which
 costs only a later miss, since the waiting groups take their result from the
-completion itself. A lookup that read the tags before a pending fill was written
-takes its result from the fill buffer. A completion with ``walk_done_error``
-fills neither cache. A completion with ``walk_done_dir_fill`` also fills the
-directory cache.
+completion itself. A completion with ``walk_done_error`` fills neither cache.
+A completion with ``walk_done_dir_fill`` also fills the directory cache.
+
+Comparing a completion with the groups in P4 and P5 (section Replay queue) is
+not enough. A group can read the tags after its line's completion has passed
+but before the fill is written, and it would then miss and walk the line a
+second time. The cycle model of the protocol found this case in seven cycles
+(the protocol models' description, section Fill buffer compare). The group in
+P4 is therefore also compared with the entries of the fill buffer, and a group
+that matches takes its result from the buffer in P5. Such a group counts as a
+miss.
 
 Replay queue
 ~~~~~~~~~~~~
 
-The replay queue holds ``REPLAY_DEPTH`` entries, 16 by default. You can set it
-between 8 and 24 once the first synthesis shows its cost. Groups leave the
+The replay queue holds ``REPLAY_DEPTH`` entries, 19 in this design. The
+allowed range was 8 to 24, and the first synthesis showed that 19 entries bring
+the partition nearest its estimate of 23,000 cells (run R01). Groups leave the
 partition in the order in which they were formed.
 
 The grouper starts with ``REPLAY_DEPTH`` credits and spends one for each group
 that it issues, which keeps an entry free for each group in P4 to P6. One
 credit returns in a cycle in which the queue head leaves for the output
-register, or a hit bypasses the queue into it. The bypass is taken only when the
-queue is empty and the output register is free. A hit that finds the queue
-occupied enters it already resolved. When the grouper has no credit, it stops.
+register, or a hit bypasses the queue into it. The return is registered, so the
+grouper sees the credit one cycle later, which keeps this path out of the
+grouping loop. The bypass is taken only when the queue is empty and the output
+register is free. A hit that finds the queue occupied enters it already
+resolved. When the grouper has no credit, it stops.
 
 Every miss enters the queue as a waiting entry. Its walk-unsent bit is set,
-unless an older waiting entry has the same descriptor and line. Walk requests
-leave from the queue, oldest unsent entry first, whenever ``walk_req_ready``
-allows, and the payload is held while the request waits. P5 never waits for the
-walk port, because the macro read data that it compares is valid for one cycle
-only.
+unless an older waiting entry has the same descriptor and line. That search
+runs one cycle early, on the group in P4, against the waiting entries and the
+group in P5. Walk requests leave from the queue, oldest unsent entry first,
+whenever ``walk_req_ready`` allows. The request is registered at the pins with
+a one-entry skid register behind it, so that ``walk_req_ready`` reaches only
+the request register and the two valid bits, and the payload is held while the
+request waits. P5 never waits for the walk port, because the macro read data
+that it compares is valid for one cycle only.
 
 A completion resolves every waiting entry of its descriptor and line, an entry
 written in the same cycle included, and clears the entry's walk-unsent bit. It
@@ -356,9 +391,10 @@ is also compared with the groups in P4 and P5, which take its result and send no
 walk. The head leaves when it is resolved and the output register is free. A
 completion that resolves nothing only fills the cache.
 
-A miss holds the head for the round trip of its walk, about 21 cycles with an
-L2 that answers in 8 (estimate). The throughput target of one group per cycle is
-therefore measured over hits, and the rate at a stated miss rate is recorded.
+A miss holds the head for the round trip of its walk, 22 to 25 cycles with an
+L2 that answers in 8 (section Miss round trip). The throughput target of one
+group per cycle is therefore measured over hits, and the rate at a stated miss
+rate is recorded.
 
 Invalid descriptors
 ~~~~~~~~~~~~~~~~~~~
@@ -371,13 +407,13 @@ ECO revision reuses this path.
 Drain and control
 ~~~~~~~~~~~~~~~~~
 
-``stat_quiet`` is high only after ``ctl_hold`` has arrived and these are empty:
-the request port (its register and its skid slot), P1, P2, the grouper, P4, P5,
-the replay queue and the fill buffer. In addition no completion may be arriving
-and no sweep running. A group held in the output register does not count,
-because it is resolved. ``ctl_desc_we`` writes one entry of the shadow table.
-``ctl_inval`` starts the 256-cycle sweep of both caches, and the same sweep
-starts when a core reset ends.
+The partition drives ``stat_quiet`` as the interface description defines it.
+Besides the stages named there, the walk request register and the completion
+register at the pins must be empty. ``stat_quiet`` is a register, loaded from
+``ctl_hold``, a copy of ``ctl_hold`` one cycle older and the drained state.
+``ctl_desc_we`` writes one entry of the shadow table. ``ctl_inval`` starts the
+256-cycle sweep of both caches, and the same sweep starts when a core reset
+ends.
 
 Top
 ---
@@ -391,8 +427,13 @@ the spine beside it. The skid buffer registers the request with its requester
 before it travels west, and gives the partitions a ready signal from a flop.
 This follows the pipelined links of the reference paper on the configurable AXI
 switch fabric, section III.C, which place buffers between switch nodes and move
-decoding into them. A 4:1 round-robin stage at the walker takes one of the four
-columns.
+decoding into them.
+
+At the walker, each column's requests land in a two-entry buffer of their own.
+The ready that travels back along the spine to the column stage then also comes
+from a register. A 4:1 round-robin stage takes one of the four buffers' heads
+and registers the grant, and the winner's directory base is read from the
+descriptor table in the same cycle.
 
 The 4:1 stage grants only while the free entries of the pending-walk table
 outnumber the grants that have not yet reached its compare. A granted request
@@ -415,12 +456,22 @@ read. An error response on either read completes the walk as frame zero, not
 resident, with the error bit set, and is counted. A directory entry that is not
 valid completes the same way, with the error bit set but not counted.
 
-An entry is held for the L2 latency plus about 4 cycles of overhead (allocation,
-AR, return and completion, estimate). Sixteen entries then sustain one new walk per cycle
-with an L2 latency of up to 12 cycles. The walk target is measured for one-level
-walks with an L2 that answers in 8 cycles. A two-level walk needs two reads, so
-that kind peaks at half a walk per cycle, and its rate is recorded only, as is
-the rate with a slower L2.
+An entry of a one-level walk is held for the L2 latency plus 4 cycles: 3 from
+allocation to the AR handshake and 1 for the completion register after the
+beat. The plan estimated the same 4 cycles of overhead. Sixteen entries then
+sustain one new walk per cycle with an L2 latency of up to 12 cycles. The walk
+target is measured for one-level walks with an L2 that answers in 8 cycles. A
+two-level walk needs two reads, so that kind peaks at half a walk per cycle,
+and its rate is recorded only, as is the rate with a slower L2.
+
+AXI4 master
+~~~~~~~~~~~
+
+The walker hands each read to a two-entry staging buffer in the AXI4 master,
+whose ready is itself a register. ``axi_arready`` arrives late, since L2 takes
+550 ps of the period, and it then selects only the last multiplexer in front of
+the address register. Every R beat is registered at the pins before the walker
+sees it. ``axi_rready`` is high whenever the core domain is out of reset.
 
 Completion bus
 ~~~~~~~~~~~~~~
@@ -434,8 +485,100 @@ return in any order.
 
 The bus runs east along the spine through one register stage for each column,
 so a partition in column ``c`` receives a completion ``c + 1`` cycles after it
-leaves the walker. Descriptor updates, holds and sweeps travel through the same
+leaves the walker. Each stage keeps only the valid bits of its own column and
+those east of it. Descriptor updates, holds and sweeps travel through the same
 stages, and the partitions see them in the order in which the top issued them.
+
+Status sums
+~~~~~~~~~~~
+
+The spine carries the partitions' status as running sums instead of each
+partition's own ``stat_*`` signals. Each column's stage adds the status of its
+two partitions to the sums that arrive from the east and registers the result
+toward the west. The east end feeds zero sums and a quiet bit of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Sum
+     - Width
+     - Content
+   * - Overflow lanes
+     - 8
+     - sum of ``stat_overflow``, at most 8 x 16 = 128
+   * - Hits
+     - 4
+     - sum of ``stat_hit``, at most 8
+   * - Misses
+     - 4
+     - sum of ``stat_miss``, at most 8
+   * - Quiet
+     - 1
+     - AND of ``stat_quiet``
+
+The sums of column ``c`` reach the register block ``c + 1`` cycles after the
+partitions' status registers. The counters add them every cycle.
+
+Miss round trip
+~~~~~~~~~~~~~~~
+
+The table counts edges from acceptance for a lone request in column ``c``
+whose first group misses, with a directory hit, an L2 that answers 8 cycles
+after it takes the address, ``axi_arready`` high and no other traffic. The
+figures are counted from the RTL. The testbench does not check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 0
+     - The request is accepted.
+   * - 6
+     - The group enters the replay queue, waiting, with its walk-unsent bit set.
+   * - 7
+     - The walk request register loads and ``walk_req_valid`` rises.
+   * - 8
+     - The column's 2:1 stage takes the request.
+   * - 9
+     - The column's landing buffer at the walker takes it.
+   * - 10
+     - The 4:1 stage's grant register loads.
+   * - 11
+     - The PWT allocates an entry and the walker queues its read.
+   * - 12
+     - The AXI4 master's staging buffer takes the read.
+   * - 13
+     - The address register loads and ``axi_arvalid`` rises.
+   * - 14
+     - L2 takes the address.
+   * - 22
+     - L2's beat is taken into the beat register at the pins.
+   * - 23
+     - The walker's completion register loads.
+   * - 24 + c
+     - Column ``c``'s spine stage loads, and ``walk_done_valid`` rises at the
+       partition.
+   * - 25 + c
+     - The partition's completion register loads.
+   * - 26 + c
+     - The queue entry is resolved.
+   * - 27 + c
+     - The output register loads and ``grp_valid`` rises.
+
+Four of these registers were added after the plan: the walk request register
+at the replay queue (edge 7), the landing buffer (edge 9), the staging buffer
+(edge 12) and the partition's completion register (edge 25 + c). Each adds one
+cycle. The plan estimated the round trip from the edge at which P4 loads the
+group to the edge at which the completion resolves it at about 21 cycles.
+Built, it is 22 + c cycles, 22 to 25.
+
+The longer round trip costs throughput when groups miss, because the head
+waits longer and the grouper runs out of credits sooner. For one miss in 16
+groups at a depth of 19, the reference model's ``rate`` command gives 0.87
+groups per cycle with a round trip of 21, 0.84 with 22 and 0.78 with 25.
 
 Descriptor updates
 ~~~~~~~~~~~~~~~~~~
@@ -445,19 +588,22 @@ block is quiet:
 
 #. The top raises ``ctl_hold`` to the eight partitions.
 #. It ignores ``stat_quiet`` for 16 cycles.
-#. It waits until all eight partitions report ``stat_quiet`` and the PWT is
-   empty. Walks of requests accepted before the hold are still granted, since
-   the partitions can empty their queues only through them.
+#. It waits until all eight partitions report ``stat_quiet``, the PWT is empty
+   and the walk arbiter holds no request. Walks of requests accepted before the
+   hold are still granted, since the partitions can empty their queues only
+   through them.
 #. It updates its table and the shadow tables, or starts the sweep and
    waits, after another 16 cycles, for all eight ``stat_quiet`` again. A write
    to ``DESC_BASE`` does both, because a cache tag holds the descriptor index
    and not its base, and lines cached under the old base must not answer under
-   the new one.
+   the new one. The arbiter grants no walk from the update until the release.
 #. It lowers ``ctl_hold``, and the AHB write completes.
 
-The round trip through the control and status stages takes at most 10 cycles.
-The 16-cycle wait exceeds it by 6 cycles, so a quiet bit left in the status
-stages from an earlier hold can never be taken for a new one.
+The round trip through the control and status stages takes at most 10 cycles,
+for column 3: four stages out, the partition's copy of ``ctl_hold`` and its
+``stat_quiet`` register, and four stages back. The 16-cycle wait exceeds it by
+6 cycles, so a quiet bit left in the status stages from an earlier hold can
+never be taken for a new one.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -465,20 +611,24 @@ Register bridge
 The AHB-Lite slave and its half of the register bridge run on ``fab_clk`` at
 the west end of the spine. The slave answers ``ID`` itself. The other
 registers live in the core domain and are reached through a four-phase request
-and acknowledge handshake, which costs each access a few wait states. The core
-half answers with the read data, the acknowledge and an error flag. The counters
-in the register block add up the partitions' status pulses.
+and acknowledge handshake, which costs each access a few wait states. Only
+write data bits 27 to 0 cross, because no register keeps a higher bit. The
+core half returns the read data with its acknowledge, a ready flag that it
+sees the request low and runs nothing, and a flag that the core domain is in
+reset. The fab half turns that last flag into the ERROR responses given in
+section Resets.
 
 Scan and clock gating
 ---------------------
 
-Each partition has two scan chains of about 2,700 flops each (5,400 flops,
-estimate). The top's flops are split into 16 segments. Top chain ``2n``
-runs from ``scan_in[2n]`` through top segment ``2n`` and then partition
-``n``'s chain 0 to ``scan_out[2n]``, and chain ``2n+1`` likewise through
-segment ``2n+1`` and partition ``n``'s chain 1. Flops are swapped for scan
-flops after the floorplan, and the chains are stitched by location after a
-first global placement. No chain ends on the first stage of a synchronizer.
+Each partition has two scan chains. The first synthesis gave 5,788 registers
+(run R01), so a chain holds about 2,900 flops. The top's 4,224 registers (run
+T01) are split into 16 segments of about 260. Top chain ``2n`` runs from
+``scan_in[2n]`` through top segment ``2n`` and then partition ``n``'s chain 0
+to ``scan_out[2n]``, and chain ``2n+1`` likewise through segment ``2n+1`` and
+partition ``n``'s chain 1. Flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after a first global
+placement. No chain ends on the first stage of a synchronizer.
 
 The ``fab_clk`` flops stand at the head of their top segment. A lock-up latch
 (``DLLx1``, clocked by ``fab_clk`` and transparent while it is low) stands
@@ -491,17 +641,18 @@ synchronous group so that hold is checked across them. In ``func`` this path
 ends at a scan input that ``scan_en`` deselects.
 
 Wide data registers are clocked through ``stt_clock_gate``: the P0 request and
-skid registers, the P1 and P2 registers, the grouper's matrix and keys, the
-replay queue's entries and the shadow table. The enable is the register's load
-and the test enable is ``scan_en``, which lets the gated registers shift. In
-RTL the scan ports stand at both levels with ``scan_out`` driven low, and
+skid registers, the P1 and P2 registers, the grouper's held matrix and keys,
+the replay queue's entries and the shadow table in the partition, and the
+PWT's entries and the descriptor table in the top. The enable is the register's
+load and the test enable is ``scan_en``, which lets the gated registers shift.
+In RTL the scan ports stand at both levels with ``scan_out`` driven low, and
 ``scan_mode`` drives nothing.
 
 Floorplan
 ---------
 
-The figures below rest on the cell estimates. They are planned until the first
-synthesis, which sets the partition's area and hence its outline.
+The sizes below were derived from the cell estimates before the first
+synthesis. The built figures stand beside them, each with the run that gave it.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -538,6 +689,35 @@ over the core.
 The core is planned as 138 x 118 um (16,284 um2, 52.1%). The standard cells
 then fill 3,906 / (16,284 - 4,575) = 33% of the area beside the macros.
 
+The floorplan script sets the core's width from the macro row and its height
+from the area of the synthesized cells and the macros at 52%. Built, the core
+is 138.13 x 118.80 um (run P01), and the cells and macros take 51.6% of it at
+the floorplan and 53.6% after placement (run P06). With a core margin of 1.08
+um on each side, the partition's abstract is 140.29 x 120.96 um (run T01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - Built
+   * - Cells
+     - 23,000 (estimate)
+     - 22,869 synthesized (run R01)
+   * - Registers
+     - 5,400 (estimate)
+     - 5,788 (run R01)
+   * - Core
+     - 138 x 118 um
+     - 138.13 x 118.80 um (run P01)
+   * - Utilization
+     - 52.1%
+     - 51.6% at floorplan, 53.6% placed (run P06)
+   * - Abstract
+     - not planned
+     - 140.29 x 120.96 um (run T01)
+
 In its own frame the partition has its lane edge to the north and its inner
 edge, facing the spine, to the south. The north row is placed R0 and the south
 row MX. Each lane edge then lies on the die edge.
@@ -551,12 +731,14 @@ The seven macros stand in one row along the inner edge, 42 um deep. The six
 end with its pins facing the first pair's back across a separate channel. The
 row is 7 x 16.72 + 4 x 5 = 137.04 um long, which leaves about 1 um of the
 138 um core. The partition can therefore not become narrower than about 137 um,
-and an area change from the first synthesis is taken from its height.
+and an area change from the first synthesis is taken from its height. Built,
+the backs of neighbouring pairs stand 0.54 um apart, so the row is
+137.04 + 2 x 0.54 = 138.12 um long and sets the core's width.
 
 A channel carries the pins of two macros, 2 x 139 = 278 pins on M4 along
 42 um, of which 150 are inputs. Each macro input needs about 50 ps of hold
-fixing at each corner, about five hold buffers (estimate). Five ``HB1xp67`` cells
-(0.216 x 0.27 um) for each of the 150 inputs take 44 um2, or 21% of the
+fixing at each corner, about five hold buffers (estimate). Five ``HB1xp67``
+cells (0.216 x 0.27 um) for each of the 150 inputs take 44 um2, or 21% of the
 channel's 210 um2, which leaves the rest for the pin escapes.
 
 The lookup compare and the replay queue sit above the macro row. Key formation
@@ -622,9 +804,9 @@ Spine
 
 The spine runs the full width of the die between the rows. Its height is set by
 routing, because the partitions block M1 to M6 and the spine's horizontal buses
-can use only M2, M4 and M6 within it. The buses below are counted from the
-interface description. The widest section lies between the west-end logic and
-column 0, where all the buses pass.
+can use only M2, M4 and M6 within it. The buses below are taken from the RTL.
+The widest section lies between the west-end logic and column 0, where all the
+buses pass.
 
 .. list-table::
    :header-rows: 1
@@ -648,10 +830,10 @@ column 0, where all the buses pass.
      - 20
      - 1
      - 20
-   * - Status of a partition (overflow count, hit, miss, quiet)
-     - 8
-     - 8
-     - 64
+   * - Status sums (overflow 8, hit 4, miss 4, quiet 1)
+     - 17
+     - 1
+     - 17
    * - Scan chains of a partition (two in, two out)
      - 4
      - 8
@@ -663,21 +845,23 @@ column 0, where all the buses pass.
    * - Total
      -
      -
-     - 484
+     - 437
 
 M4 has 20.8 tracks per um (0.048 um pitch) and M6 has 15.6 (0.064 um). With 60%
 of them usable beside power straps, vias and pin access, the spine has about 22
 tracks per um. M2 is left to the top's cells. The widest section needs
-484 / 22 = 22.0 um. The spine is planned at 25 um, which gives 550 tracks and
-66 to spare.
+437 / 22 = 19.9 um. The spine is planned at 25 um, which gives 550 tracks and
+113 to spare. The plan first carried the status of each partition on 8 wires of
+its own, 64 in all, which made 484 signals and 22.0 um. The floorplan script
+rounds the spine to whole rows of 0.27 um, 25.11 um.
 
 The process monitor's keep-out is 40 um along the spine and 8 um across,
 against the north row and centred on the channel between columns 2 and 3. It
 holds no cells and no routing on M1 to M6. Beside it runs a corridor of
-25 - 8 = 17 um, which gives 374 tracks. Column 3 needs 235 signals past the
+25 - 8 = 17 um, which gives 374 tracks. Column 3 needs 236 signals past the
 keep-out: its walk request (59), the completion (129), the control bus (20),
-the status (16) and scan chains (8) of partitions 3 and 7, and the three shared
-nets. They take 10.7 um, which leaves about 6 um of the corridor.
+the status sums (17), the scan chains of partitions 3 and 7 (8) and the three
+shared nets. They take 10.7 um, which leaves about 6 um of the corridor.
 
 Die
 ~~~
@@ -721,6 +905,14 @@ planned positions, in um from the die's south-west corner, are these:
      - west edge
      - 120 to 145
 
+Built from the partition's abstract, the die is 569.21 x 271.89 um, 2.09:1 (run
+T01). Its width is 2 x 1.0 + 4 x 140.29 + 3 x 2.0, about 569.2 um, rounded up
+to the 0.054 um site grid. The floorplan script rounds the strips to 2.16 um
+and the spine to 25.11 um, whole rows of 0.27 um, and keeps the core one row
+inside the die, so the height is 0.27 + 2.16 + 120.96 + 25.11 + 120.96 + 2.16 +
+0.27 = 271.89 um. The spine then lies at y = 123.39 to 148.50 um, and the
+keep-out at x = 406.98 to 446.98 um, y = 140.50 to 148.50 um.
+
 The west-end pins are 139 for AXI4, 94 for AHB-Lite, 4 for clocks and resets
 and 34 for scan, 271 in all. On alternate tracks of M4 and M6, the 25 um of
 the spine's west end gives 455 places, of which they take 60%.
@@ -732,13 +924,31 @@ The top's 16,000 cells are about 2,400 um2 (estimate). They are placed in
 regions held at the requirement's starting utilization of 58%, about
 4,140 um2 in all. The walker, the PWT, the AXI4 master, the AHB-Lite slave,
 the register block and the reset synchronizers sit at the west end beside
-their pins. The arbiter and completion stages of each column sit beside it. The
-rest of the spine is routing channel under a partial placement blockage.
+their pins. The arbiter and completion stages of each column sit beside it,
+except that a column whose middle lies inside the west-end region has its
+stages placed in that region, which is the case for column 0. The rest of the
+spine is routing channel under a partial placement blockage.
 
 Over the whole spine and the channels, 560 x 25 - 320 + 3 x 2 x 118 x 2 =
 15,096 um2, the same cells give 16% utilization, and 17% when the strips and
 their buffers are added. The floorplan script reports both figures, the
 regions' against 58% and the whole spine's as routing sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run T01)
+     - Floorplan
+     - Placed
+   * - Placement regions
+     - 58.0%
+     - 62.0%
+   * - Spine and channels
+     - 16.6%
+     - 17.8%
+
+Repair buffers raised the regions from 58% to 62%.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -751,11 +961,15 @@ Routing layers
      - Signals
      - Power
    * - Partition
-     - M1 to M6
+     - M2 to M6, and M1 inside the cells
      - rails on M1 and M2, straps on M5 and M6
    * - Top
-     - M1 to M7, M7 only over the partitions and the keep-out
+     - M1 to M7
      - M7 straps onto the partitions' M6, a mesh on M8 and M9
+
+M7 is left open over the spine as well as over the partitions and the
+keep-out. A routing blockage there would also cut the M7 straps that join the
+partitions' grids, and the spine's buses run on the horizontal layers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -779,7 +993,7 @@ straps and bump sources over the two macro rows.
 
 The kit's technology data give M8 and M9 no resistance, so a drop figure
 computed from the layout can leave out the top's mesh. The first IR run must
-show whether it does.
+show whether it does. No IR run has been made yet.
 
 Clocking
 --------
@@ -793,7 +1007,7 @@ read and the compare see little skew and the macro inputs need few hold
 buffers. ``fab_clk`` has a small tree at the west end only. In ``shift`` both
 clocks must arrive in phase from one source.
 
-The completion and control stages are one column apart, 140 um, which a
+The completion and control stages are one column apart, about 142 um, which a
 buffered wire crosses well within a cycle.
 
 Timing budgets
@@ -849,67 +1063,27 @@ budget.
 Spine budgets
 ~~~~~~~~~~~~~
 
-The spine ports have no budget among the specification's limits. The project
-sets them in the partition's SDC as below. The top drives each spine input of
-a partition from a stage register beside the column, and captures each spine
-output in one. These budgets are planned and are checked by flat timing of the
-routed top with the partitions' parasitics, against 1.0 ns with 30 ps of setup
-uncertainty.
+The spine ports have no budget among the specification's limits. The
+partition's SDC gives every spine port the lane ports' split, 400 ps outside
+and 570 ps inside, for inputs and outputs alike (``walk_req_*``,
+``walk_done_*``, ``ctl_*``, ``stat_*``, ``core_rst_n``). The top drives each
+spine input of a partition from a stage register beside the column, and
+captures each spine output in one, within the outside share.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 10 16 14 14
-
-   * - Ports
-     - Direction
-     - Outside (top)
-     - Inside
-     - Total
-   * - ``walk_req_valid``, ``walk_req_desc``, ``walk_req_key``,
-       ``walk_req_dir_hit``, ``walk_req_leaf_base``
-     - out
-     - 550 ps
-     - 420 ps
-     - 970 ps
-   * - ``stat_*``
-     - out
-     - 550 ps
-     - 420 ps
-     - 970 ps
-   * - ``walk_req_ready``
-     - in
-     - 400 ps
-     - 570 ps
-     - 970 ps
-   * - ``walk_done_*``
-     - in
-     - 400 ps
-     - 570 ps
-     - 970 ps
-   * - ``ctl_*``
-     - in
-     - 400 ps
-     - 570 ps
-     - 970 ps
-   * - ``core_rst_n``
-     - in
-     - 400 ps
-     - 570 ps
-     - 970 ps
-
-The partition's outputs leave flops that sit above the macro row, about 50 um
-from their pins (estimate), and 420 ps is ample for them. The top gets the
-larger share of those paths because its wire from a pin to the column's stage
-is up to about 80 um long and ends in the 2:1 stage's input select. The partition's inputs feed
-logic, such as the completion's compare with all queue entries and both lookup
-stages, and the partition gets the larger share of those paths.
+The plan had given the partition's outputs only 420 ps inside, so that the
+top's wire of up to about 80 um to the column's 2:1 stage had 550 ps. The
+built SDC gives that wire 400 ps. Flat timing of the routed top with the
+partitions' parasitics checks every row of the partition's budget table
+against 1.0 ns with 30 ps of setup uncertainty. It has not been run on a routed
+top yet.
 
 ECO
 ---
 
 The ECO is a functional change taken after netlist freeze (the customer's
 requirements, section ECO, after netlist freeze). The customer has not approved
-the out-of-range rule for its API, so both revisions ship.
+the out-of-range rule for its API, so both revisions ship. Nothing of the ECO
+has been built yet.
 
 In the base revision, P1 flags a lane whose tile coordinate does not fit its
 8-bit key field. The flags travel with the lanes through P2 into the grouper.
@@ -943,61 +1117,83 @@ change is a patch that the build applies to a copy of the RTL. Its sign-off
 configurations carry the same limits, a table of the frozen items and their own
 targets.
 
-Verification plan
------------------
+Verification
+------------
 
-Nothing in this section has run yet.
+A reference model in Python gives, for any stream of requests, page tables and
+descriptors, the group stream of each partition, with the grouping order cycle
+by cycle, for either revision.
 
-A reference model in Python comes before the RTL. For any stream of requests,
-page tables and descriptors it gives the group stream of each partition, with
-the grouping order cycle by cycle, for either revision.
-
-The replay and walk protocol is model-checked in Murphi before its RTL is
-written, at the smallest size at which requests collide (two partitions, two
-queue entries, two PWT entries and two lines). A message model covers the
-partitions, the arbiter, the PWT, the walker and an L2 that returns beats in
-any order, and treats a message that a state does not expect as an error. A
-cycle model covers P4 to P6 with the PWT, with all their tables and only the
-stalls and bypasses given above. Both check ownership, data, order and deadlock.
-The models run outside CI. A model that runs longer than five minutes is cut
-down, and what it leaves out, what it found and what had to be decided to write
-it are added to this section. Each counterexample becomes a testbench run.
+The replay and walk protocol is held in two Murphi models, at the smallest
+sizes at which requests collide. A message model covers the partitions, the
+arbiter, the PWT, the walker and an L2 that returns beats in any order, and
+treats a message that a state does not expect as an error. A cycle model covers
+P4 to P6 with a stand-in for the PWT, with all their tables and only the stalls
+and bypasses given above. Both check ownership, data, order and deadlock, run
+outside CI (``make model``) and pass in about a minute each. Their finding is
+the fill buffer compare of section Fills. Variants that each take one rule out
+fail, which shows that the replay credits, the bypass rules, matching on lines,
+the table's grant rule, the merge refusal and the handling of error completions
+are each needed. The models' sizes, the choices that the cycle model's writer
+had to make where this document leaves the timing open, what each model leaves
+out, and the runs at larger sizes are given in the protocol models'
+description.
 
 One self-checking top-level testbench is written from this specification and
 the interface description by someone other than the RTL's author. It drives
 eight SMs, an AHB-Lite master and an L2 model that returns AXI beats out of
 order, with random latency and back-pressure. It serves both levels and checks
-partition 0 at the partition level. Its workload run prints three figures:
+partition 0 at the partition level. Each reset is tested alone, in mid-traffic,
+with an access in the first cycle after it ends. The runs that cover each
+finding of the design review are listed in the design review table. Its
+workload run prints three figures, and records the rates below them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 56 16
+   :widths: 26 44 14 16
 
    * - Figure
      - Measured as
      - Limit
+     - Workload run
    * - ``group_rate_pct``
      - groups per cycle and partition over a window of hits, the lowest of the
        eight, in percent
      - at least 100
+     - 100
    * - ``walk_rate_pct``
      - new walks accepted per cycle at the walker over 1,000 cycles, with every
        partition missing on distinct lines with directory hits and an L2 that
        answers in 8 cycles, in percent
      - at least 100
+     - 100
    * - ``hit_latency_cycles``
      - cycles from acceptance to the first group, for a lone request that hits
      - at most 8
+     - 6
+   * - Group rate with misses
+     - mean of the eight partitions, 7.1% of groups missing, directory hits, L2
+       in 8 to 20 cycles
+     - recorded
+     - 62%
+   * - Two-level walks
+     - new walks per cycle, L2 in 8 cycles
+     - recorded
+     - 49%
+   * - Slow L2
+     - new one-level walks per cycle, L2 in 40 cycles
+     - recorded
+     - 35%
 
-The workload run also records the group rate at a stated miss rate and gives
-the activity for power. Each reset is tested alone, in mid-traffic, with an
-access in the first cycle after it ends. The runs that cover each finding of
-the design review are listed in the design review table.
+These figures come from the workload run with seed 2 on the RTL of commit
+``072b547``. The activity for power is to come from the workload run, which
+writes no activity file yet.
 
-Sign-off runs at both levels for both revisions. The project's own scripts
-cover the rest: a scan shift simulation through every chain, a short four-state
-simulation in which no control output is unknown after reset, flat timing
-across the hierarchy with the spine budgets above, and each target that the
-sign-off command does not measure. A script in CI holds the placed design and
-the flow's settings to this floorplan (utilization, keep-out, pin sides, macro
-orientation, chains and routing layers).
+The project's own scripts cover what the sign-off command does not: a scan
+shift simulation through every chain, a short four-state simulation in which
+no control output is unknown after reset, flat timing across the hierarchy
+with the spine budgets above, and each target that the sign-off command does
+not measure. A script in CI holds the placed design and the flow's settings to
+this floorplan (utilization, keep-out, pin sides, macro orientation, chains
+and routing layers). Sign-off at either level, the IR drop, flat timing of a
+routed top and the ECO revision have not been run.
