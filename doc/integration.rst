@@ -8,71 +8,113 @@ hardened partitions (``stt_part``) and the top's own logic. Its ports, register
 map and the behaviour at them are given in the interface description. Its
 design, floorplan and budgets are given in the specification.
 
-Nothing listed here has been built yet. All views, positions and figures below
-are planned, and the figures that rest on cell or power estimates are marked.
-The block is not signed off.
+The block is not signed off. The partition and the top have been placed and
+globally routed, and the figures below that come from those layouts name the
+run that gave them. Everything else is planned, and the figures that rest
+on cell or power estimates are marked.
 
 Hand-off
 --------
 
 The hand-off holds two revisions, base and ECO, with the same views for each.
-The build produces all of them from a clean checkout.
+The build produces every view from a clean checkout with ``make``, under
+``build/LEVEL/`` (``BUILD`` moves the folder). Only the base revision has
+rules so far, and the ECO revision's views are all planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 24 20
+   :widths: 30 22 26 22
 
-   * - View
-     - Levels
-     - One for each
+   * - View of ``stt_part``
+     - Target
+     - Files
      - Status
-   * - Routed database (DEF)
-     - ``stt_part``, ``anqing_stt``
-     - revision
-     - planned
-   * - GDS, the top merged with its partitions
-     - ``anqing_stt``, ``stt_part``
-     - revision
-     - planned
-   * - Routed netlist (Verilog)
-     - ``stt_part``, ``anqing_stt``
-     - revision
-     - planned
-   * - Abstract (LEF)
-     - ``stt_part``, ``anqing_stt``
-     - revision
-     - planned
-   * - Timing model (Liberty)
-     - ``stt_part``, ``anqing_stt``
-     - revision and corner (slow, fast, typical)
-     - planned
-   * - Parasitics (SPEF)
-     - ``stt_part``, ``anqing_stt``
-     - revision and corner
-     - planned
-   * - Constraints (SDC)
-     - ``stt_part``, ``anqing_stt``
-     - mode (``func``, ``shift``)
-     - planned
-   * - Scan chain order
-     - ``anqing_stt``
-     - revision
+   * - Synthesized netlist
+     - ``stt_part-synth``
+     - ``synth.v``
+     - built (run R01)
+   * - Placed layout and netlist
+     - ``stt_part-place``
+     - ``4_place.def``, ``4_place.v``
+     - built (run P06)
+   * - Abstract of the placed layout (LEF)
+     - ``stt_part-abstract``
+     - ``stt_part.lef``
+     - built, used by run T01
+   * - Routed layout (DEF), netlist (Verilog), parasitics (SPEF), scan chain
+       order
+     - ``stt_part-final``
+     - ``final.def``, ``final.v``, ``final.spef``, ``scan_chains.txt``
+     - rule in place, no recorded run
+   * - GDS
+     - ``stt_part-gds``
+     - ``final.gds``
+     - rule in place, no recorded run
+   * - Timing models (Liberty) at the slow, typical and fast corners, and the
+       abstract of the routed layout
+     - ``stt_part-views``
+     - ``stt_part_slow.lib``, ``stt_part_typical.lib``,
+       ``stt_part_fast.lib``, ``final.lef``
+     - rule in place, no recorded run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - View of ``anqing_stt``
+     - Target
+     - Files
+     - Status
+   * - Timing models of the placed partition, for the top's synthesis
+     - ``anqing_stt-part-views``
+     - ``views/stt_part_*.lib``
+     - built (run T01)
+   * - Synthesized netlist
+     - ``anqing_stt-synth``
+     - ``synth.v``
+     - built (run T01)
+   * - Placed layout and netlist
+     - ``anqing_stt-place``
+     - ``4_place.def``, ``4_place.v``
+     - built (run T01)
+   * - Global route and its pictures
+     - ``anqing_stt-route``, ``anqing_stt-pictures``
+     - ``5_groute.def``, ``layout.png``, ``congestion.png``
+     - built (run T01)
+   * - Routed layout, netlist and parasitics, GDS merged with the partitions,
+       abstract, timing models, scan chain order
+     - none yet
+     - none yet
      - planned
    * - Power source positions
-     - ``anqing_stt``
-     - block
+     - none yet
+     - none yet
      - planned
 
+The constraints (SDC) are kept in the repository, one file for each level and
+mode: ``sdc/stt_part_func.sdc``, ``sdc/stt_part_shift.sdc``,
+``sdc/anqing_stt_func.sdc`` and ``sdc/anqing_stt_shift.sdc``. Each reads the
+level's port file and ``sdc/stt_environment.sdc``. The port files take the mean
+clock arrival from the sign-off command's SDC helper, so you read them where
+that command is installed.
+
+The layout stages of the partition are ``stt_part-floorplan``, ``-scan``,
+``-grid``, ``-place``, ``-route``, ``-stitch``, ``-cts``, ``-droute`` and
+``-final``, each building on the one before. The top has the same names up to
+``anqing_stt-route``. ``make stt_part-signoff`` runs the sign-off command on the
+partition's GDS, and ``make checks`` runs the project's own sign-off scripts.
+
 The corners are SS at 0.63 V and 100 C (slow), FF (fast) and TT (typical).
-The partition views are needed only if you time the chip flat. For the chip
+The partition's views are needed only if you time the chip flat. For the chip
 you instantiate the top's abstract and timing model.
 
 Instantiating the block
 -----------------------
 
-Instantiate ``anqing_stt`` with no parameter override. The planned outline is
-560 x 265 um (the first synthesis sets the final size), in the frame below,
-with its origin at the south-west corner.
+Instantiate ``anqing_stt`` with no parameter override. The outline was planned
+as 560 x 265 um and is 569.21 x 271.89 um as built from the partition's
+abstract (run T01), with its origin at the south-west corner. The positions
+below are those of run T01's floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -84,20 +126,24 @@ with its origin at the south-west corner.
      - Layers
    * - ``sm0_*`` to ``sm3_*``
      - north
-     - x = 1 + 140n to 139 + 140n
+     - x over partition ``n``
      - M3 and M5
    * - ``sm4_*`` to ``sm7_*``
      - south
-     - x = 1 + 140(n - 4) to 139 + 140(n - 4)
+     - x over partition ``n``
      - M3 and M5
    * - ``axi_*``, ``ahb_*``, clocks, resets, ``scan_*``
      - west
-     - y = 120 to 145
+     - y = 123.89 to 148.00
      - M4 and M6
 
-Each SM must abut the block at the span of its partition, because its lane
-ports have a tight budget. AXI4 to L2 and AHB-Lite arrive at the west end. If
-you mirror the block, the spans move with it.
+Each partition is 140.29 um wide. Partitions 0 to 3 (north) and 4 to 7
+(south) start at x = 1.01, 143.28, 285.70 and 427.97 um, column by column. An
+SM's pins lie on the die edge straight outside its partition's own lane pins,
+in the same order and on the same layers. Each SM must abut the block at the
+span of its partition, because its lane ports have a tight budget. AXI4 to L2
+and AHB-Lite arrive at the west end, within the spine (y = 123.39 to
+148.50 um). If you mirror the block, the spans move with it.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh over the
 whole outline, so no chip route may cross it.
@@ -132,16 +178,21 @@ Clocks and resets
      - out
      - ``HRESETn`` of the AHB-Lite master and of the bus segment that reaches
        this slave. It is the block's synchronized fab reset, so master and slave
-       leave reset on the same ``fab_clk`` edge.
+       leave reset on the same ``fab_clk`` edge. Do not drive the bus's
+       ``HRESETn`` from ``fab_rst_n``, or the master leaves reset two edges
+       early and the first address phase is lost.
 
 You may assert either reset alone at any time. The specification, section
 Resets, gives what each does. The effects that you see at the chip are these:
 
+* The core reset reaches the partitions one column after another, so the lane
+  ports stop a few cycles apart, by the cycle that the interface description
+  gives for each column.
 * After a core reset, ``smN_req_ready`` stays low for the 256-cycle cache sweep
   before the first request is accepted.
-* A core reset clears all descriptors to invalid. Software must write the
-  descriptors again before traffic, or each group returns frame zero, not
-  resident.
+* A core reset clears every descriptor to zero, which makes it invalid.
+  Software must write the descriptors again before traffic, or each group
+  returns frame zero, not resident.
 * While the core domain is in reset, any register access except one to
   ``ID`` gets an ERROR response.
 * After a fab reset, AHB accesses wait in wait states until the register bridge
@@ -188,21 +239,21 @@ driver and a 4 fF load at each pin.
 
 Because the budgets count from the registers, your clock tree must bring
 ``core_clk`` to the block's pin earlier than to the SMs by the block's insertion
-delay, which its timing model gives. The raw resets are asynchronous and have
-no budget.
+delay, which its timing model will give. The raw resets are asynchronous and
+have no budget.
 
 Power
 -----
 
 The block's supplies are ``VDD`` and ``VSS``. Its mesh on M8 and M9 covers the
-outline and is fed at the bump positions listed in the hand-off, which sign-off
-uses as the power sources. You must place ``VDD`` and ``VSS`` bumps at those
-positions, which include positions over the two macro rows on either side of
-the spine, where the load is heaviest.
+outline and is to be fed at the bump positions listed in the hand-off, which
+sign-off uses as the power sources. You must place ``VDD`` and ``VSS`` bumps at
+those positions, which include positions over the two macro rows on either side
+of the spine, where the load is heaviest.
 
 The block's static drop is held to 3% per rail from those bumps to any cell,
 0.75% in the partitions and 2.25% at the top. Any drop ahead of the bumps is the
-chip's.
+chip's. No IR run has been made yet.
 
 The SRAM power is 20 mW per partition and 160 mW per block (estimates, from
 3.0 mW for each ``fakeram_256x64`` and 2.0 mW for each ``fakeram7_128x64``),
@@ -213,9 +264,11 @@ Process monitor keep-out
 ------------------------
 
 The block leaves a keep-out for the cluster's process monitor in its spine,
-8 x 40 um at x = 400 to 440 um and y = 137 to 145 um (planned). It holds no
-cells and no routing on M1 to M6. The block's M7 signals and its M8 and M9 mesh
-pass over it.
+8 x 40 um against the north row, centred on the channel between partitions 2
+and 3. It was planned at x = 400 to 440 um and y = 137 to 145 um, and lies at
+x = 406.98 to 446.98 um and y = 140.50 to 148.50 um in run T01's floorplan. It
+holds no cells and no routing on M1 to M6. The block's M7 signals and its M8
+and M9 mesh pass over it.
 
 The monitor's connections are not planned yet. Tell the block's owner which
 pins the monitor has and on which layers they must be reached, so that the top
@@ -227,8 +280,9 @@ Scan
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 reached at the west edge. Chain ``k`` runs through segment ``k`` of the top's
 flops and then through chain ``k mod 2`` of partition ``k / 2`` (rounded
-down). A chain holds about 2,700 partition flops plus its top segment
-(estimate). The chain order in the hand-off gives the exact lengths.
+down). A chain holds about 2,900 partition flops and a top segment of about
+260, from the 5,788 registers of the partition (run R01) and the 4,224 of the
+top (run T01). The chain order in the hand-off will give the exact lengths.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +331,4 @@ partition netlists differ by at most 300 cells each, and a chain may gain the
 ECO's new flop, so take the chain order and the timing models of the revision
 that you use. The top's netlist is frozen for the ECO, so the ``ID`` register
 reads the same in both revisions and software cannot tell them apart by it.
+The ECO revision has not been built yet.
