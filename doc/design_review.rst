@@ -120,8 +120,9 @@ Review of the plan
        250 signals past the keep-out.
      - High
      - The spine is 25 um tall, which leaves a 17 um corridor beside the
-       keep-out. The specification counts 484 signals (22.0 um) and 235 past
-       the keep-out (10.7 um).
+       keep-out. With the status counts summed along the spine, the
+       specification counts 437 signals (19.9 um) and 236 past the keep-out
+       (10.7 um).
      - Run T01: global route of the top with no overflow, and its congestion
        map.
    * - 11
