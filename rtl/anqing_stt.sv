@@ -997,7 +997,30 @@ module anqing_stt
     .scan_out            (part_scan_out[7])
   );
 
-  // L2 sets RLAST on every beat of a single-beat read
-  assert property (@(posedge core_clk) disable iff (top_rst_n !== 1'b1) axi_rvalid |-> axi_rlast);
+  // Check the spine's invariants
+  // The checks stand here because they wait for the core_rst_n pin itself.
+  // The registered resets inside the top are random before the pin's reset
+  // reaches them, and so are the states that these invariants describe.
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || top_rst_n !== 1'b1)
+    axi_rvalid |-> axi_rlast);
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column_check
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || column_rst_n[column] !== 1'b1)
+      3'(gen_column[column].u_column_arb.count)
+      + 3'(gen_column[column].u_column_arb.north_ready)
+      + 3'(gen_column[column].u_column_arb.south_ready) <= 3'd2);
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || top_rst_n !== 1'b1)
+    (u_pwt.alloc_entry & u_pwt.busy) == '0);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || top_rst_n !== 1'b1)
+    u_pwt.alloc_valid |-> u_pwt.free_pick != '0);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || top_rst_n !== 1'b1)
+    $onehot0(u_pwt.match));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || top_rst_n !== 1'b1)
+    u_pwt.beat_valid |-> u_pwt.busy[u_pwt.beat_index]);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || top_rst_n !== 1'b1)
+    u_walker.queue_count + (PWT_IDX_W + 1)'(u_walker.step) + (PWT_IDX_W + 1)'(u_walker.alloc_valid)
+      <= (PWT_IDX_W + 1)'(PWT_ENTRIES));
 
 endmodule

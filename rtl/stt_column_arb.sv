@@ -120,8 +120,4 @@ module stt_column_arb
     end
   end
 
-  // The readies never offer more places than are free
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    3'(count) + 3'(north_ready) + 3'(south_ready) <= 3'd2);
-
 endmodule

@@ -192,10 +192,4 @@ module stt_pwt
 
   assign empty = free_count == (PWT_IDX_W + 1)'(PWT_ENTRIES);
 
-  // Never allocate into a busy entry, never match twice, beats only for busy entries
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) (alloc_entry & busy) == '0);
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) alloc_valid |-> free_pick != '0);
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot0(match));
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) beat_valid |-> busy[beat_index]);
-
 endmodule

@@ -131,8 +131,4 @@ module stt_walker
     end
   end
 
-  // Every walk has at most one read queued or outstanding
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    queue_count + (PWT_IDX_W + 1)'(step) + (PWT_IDX_W + 1)'(alloc_valid) <= (PWT_IDX_W + 1)'(PWT_ENTRIES));
-
 endmodule
