@@ -127,10 +127,10 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py
 	@grep '^gds:' $(BUILD)/$(1)/logs/gds.log
 
 # Timing views, one corner a session, and the abstract of the routed layout
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/common/views.tcl
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/common/views.tcl $(FLOW_COMMON) $(call level_sdc,$(1))
 	@echo "flow: $(1) $$* timing view"
 	@VIEW_CORNER=$$* FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) flow/common/views.tcl > $(BUILD)/$(1)/logs/view_$$*.log 2>&1 \
+	  FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/common/views.tcl > $(BUILD)/$(1)/logs/view_$$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/view_$$*.log; exit 1; }
 $(BUILD)/$(1)/final.lef: $(BUILD)/$(1)/final.odb flow/common/abstract.tcl
 	@mkdir -p $(BUILD)/$(1)/logs
