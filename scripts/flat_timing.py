@@ -42,6 +42,7 @@ LINES = {
     "border": re.compile(rf"border (setup|hold) {PATH}"),
     "copy_border": re.compile(rf"copy_border (setup|hold) {NAME} {PATH}"),
     "loop": re.compile(rf"loop (setup|hold) {NAME} {PATH}"),
+    "inside": re.compile(rf"inside (setup|hold) {NAME} {PATH}"),
     "clock": re.compile(rf"clock core_clk period {NUMBER} uncertainty {NUMBER}"),
     "reference": re.compile(rf"reference {NAME} {NAME} mean {NUMBER} early {NUMBER} late {NUMBER} registers (\d+)"),
     "port": re.compile(rf"port (\d+) {NAME} (input|output) (?:untimed|{NUMBER} {NUMBER} {NUMBER})"),
@@ -135,7 +136,7 @@ def run_session(command, mode, corner, inputs, out, threads):
 def read_figures(path, mode, corner):
     if not path.is_file():
         raise CheckError(f"{mode} {corner}: no figures at {path}")
-    result = {"border": {"setup": [], "hold": []}, "copy_border": {}, "loop": {}, "reference": {}, "ports": [],
+    result = {"border": {"setup": [], "hold": []}, "copy_border": {}, "loop": {}, "inside": {}, "reference": {}, "ports": [],
               "complete": False}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         kind = line.split(" ", 1)[0]
@@ -155,8 +156,8 @@ def read_figures(path, mode, corner):
             result["border"][values[0]].append(path_of(values[1:]))
         elif kind == "copy_border":
             result["copy_border"][values[0], values[1]] = path_of(values[2:])
-        elif kind == "loop":
-            result["loop"][values[0], values[1]] = path_of(values[2:])
+        elif kind in ("loop", "inside"):
+            result[kind][values[0], values[1]] = path_of(values[2:])
         elif kind == "clock":
             result["period"], result["uncertainty"] = float(values[0]), float(values[1])
         elif kind == "reference":
@@ -312,6 +313,18 @@ def main():
                                                  (result["copy_border"].get((check, copy)) for copy in copies)])
     record("Worst border slack of each copy (ps)")
     record(table(header, body))
+    record()
+
+    # Paths inside each copy beside the partition's own sign-off
+    body = []
+    for (mode, corner), result in sessions.items():
+        for check in ("setup", "hold"):
+            body.append([mode, corner, check] + [show(path and path["slack"]) for path in
+                                                 (result["inside"].get((check, copy)) for copy in copies)]
+                        + [show(signoff["part"].get((check, mode, corner)))])
+    record("Worst path from register to register inside each copy (ps), beside the partition's own sign-off "
+           "over all its paths")
+    record(table(header + ["own"], body))
     record()
 
     # Grouping loop of each copy

@@ -191,6 +191,17 @@ foreach copy $copies {
     }
 }
 
+# Worst paths that start and end in one copy, to set beside the partition's own sign-off
+foreach cell [all_registers -cells] {
+    dict lappend held [lindex [split [get_full_name $cell] /] 0] $cell
+}
+foreach copy $copies {
+    foreach {check side} {setup max hold min} {
+        set end [lindex [find_timing_paths -from [dict get $held $copy] -to [dict get $held $copy] -path_delay $side] 0]
+        puts $figures "inside $check $copy [path_figures $end]"
+    }
+}
+
 # Setup uncertainty of core_clk
 # The port shares count it inside the partition, as the partition's own sign-off does.
 with_output_to_variable text { report_checks -path_delay max -path_group core_clk -digits 3 }
