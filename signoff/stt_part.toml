@@ -46,3 +46,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# Test mode input, read only at the top
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test mode input is kept at the partition's pins for the top level and drives no logic in the partition"
