@@ -4,7 +4,7 @@ R11: first clock tree and hold repair of the partition
 The stitched partition got its first clock tree and was repaired at the slow
 and fast corners with a hold margin of 15 ps. The SRAM clock pins were taken
 off the clock before the tree and then connected straight to the nearest
-register leaf net, as the kit notes suggest. Hold repair then found 5,089
+register leaf net. Hold repair then found 5,089
 failing endpoints and stopped at its buffer cap after 5,704 buffers.
 
 Two causes were found in the hold report of the fast corner:
