@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
-.PHONY: all ci bench mutants model early check lint
+.PHONY: all ci bench mutants model model-test signoff
 
 all: ci
 
@@ -12,6 +12,7 @@ all: ci
 -include flow/flow.mk
 -include flow/anqing_stt.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
 
 # check the RTL and bench against the locked limits, at both levels
 bench:
@@ -32,3 +33,10 @@ model-test:
 # everything that continuous integration runs
 ci:
 	bash scripts/ci.sh
+
+# every level to GDS, its sign-off, then the project's own checks
+signoff:
+	$(MAKE) stt_part-signoff
+	$(MAKE) anqing_stt-signoff
+	$(MAKE) checks
+	$(MAKE) flat-timing
