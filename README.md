@@ -14,36 +14,42 @@ The picture is the placed top of run T01 (commit `31af342`, see `runs/`).
 
 ## Status
 
-The RTL, the testbench, the reference and protocol models and both levels'
-floorplans, placements and global routes are in place. No level has been
-routed in detail or signed off yet, so the design is **not signed off**. Open
-items stand in `signoff/pending` and in the table below.
+The partition `stt_part` is signed off: its full `signoff run` gave SIGNOFF
+PASS (run R14, commit `af1e99b`). The top `anqing_stt` has been placed and
+globally routed (run T01), and its clock tree, routing and sign-off are in
+progress, so the block as a whole is **not signed off**. Open items stand in
+`signoff/pending` where a sign-off run has found them, and in the table below.
+The RTL is not frozen yet, and the ECO revision has not been started.
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Hit latency, port to port | at most 8 cycles | 6 cycles | `9a30cc6`, bench `test=workload` |
-| Group rate over hits | 100% | 100% | `9a30cc6`, bench `test=workload` |
-| New walks per cycle, one-level, L2 at 8 cycles | 100% | 100% | `9a30cc6`, bench `test=workload` |
-| Partition cells (estimate 23,000) | at most 46,000 | 22,869 synthesized, 25,924 placed | `bb2ff95` R01; `c760cd7` P06 |
-| Top cells of its own (estimate 16,000) | at most 32,000 | 14,427 synthesized, 25,527 placed with 6,824 port buffers | `31af342` T01 |
-| Placed setup slack at SS, partition (ideal clocks) | within 50 ps of the period | +56.5 ps | `c760cd7` P06 |
-| Grouping loop slack at SS, placed | 150 ps after routing | +158 ps placed, +165 ps at global route | `c760cd7` P06; P05 |
-| Placed setup slack at SS, top (ideal clocks) | within 50 ps of the period | +17.6 ps placed, +18.4 ps at global route | `31af342` T01 |
-| Global-route overflow, partition and top | none | 0 and 0 | P05; T01 |
-| Partition utilization | 52% starting | 51.6% floorplan, 53.6% placed | `c760cd7` P06 |
+| Hit latency, port to port | at most 8 cycles | 6 cycles | `af1e99b`, R14 (bench `test=workload`) |
+| Group rate over hits | 100% | 100% | `af1e99b`, R14 |
+| New walks per cycle, one-level, L2 at 8 cycles | 100% | 100% | `af1e99b`, R14 |
+| Partition cells (estimate 23,000) | at most 46,000 | 22,628 synthesized, 31,216 routed with clock and hold buffers (fill and taps aside) | `af1e99b`, R14 |
+| Top cells of its own (estimate 16,000) | at most 32,000 | 14,427 synthesized, 25,527 placed with 6,824 port buffers | `31af342`, T01 |
+| Partition setup slack at SS, signed off | 0 or more | +97.3 ps | `af1e99b`, R14 |
+| Partition hold slack, signed off | 0 or more | +12.0 ps (FF) | `af1e99b`, R14 |
+| Grouping loop slack at SS after routing | 150 ps | +308 ps | `af1e99b`, R14 (own timing session on sign-off's parasitics) |
+| Partition static IR drop | 0.75% | 0.417% | `af1e99b`, R14 |
+| Top static IR drop | 2.25% | not run yet | |
+| Placed setup slack at SS, top (ideal clocks) | within 50 ps of the period | +17.6 ps placed, +18.4 ps at global route | `31af342`, T01 |
+| Global-route overflow, partition and top | none | 0 and 0 | R14; T01 |
+| Partition utilization | 52% starting | 51.6% floorplan, 56.2% routed | P06; R14 |
 | Top placement regions | 58% starting | 58.0% floorplan, 62.0% placed | T01 |
 | Whole spine and channels | reported | 16.6% floorplan, 17.8% placed | T01 |
 | Die aspect ratio | about 2:1 | 569.2 x 271.9 um, 2.09:1 | T01 |
-| SLVT share of cells | at most 32% | partition 2.0% placed, top 3.7% placed | P05; `31af342` T01 |
-| Static IR drop | 0.75% partition, 2.25% top | not run yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `ca83aa5`, bench |
-| RTL coverage | 90% of lines and branches | 100% and 100% | `ca83aa5`, bench |
+| SLVT share of cells | at most 32% | partition 4.0% routed, top 3.7% placed | R14; T01 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `a93380d`, bench |
+| RTL coverage | 90% of lines and branches | 100% and 100% | `af1e99b`, R14 |
 
 The runs named here are recorded in `runs/`. Slack figures before the clock
 tree are taken with ideal clocks, 5% derates and the specification's
-uncertainty at the slow corner.
+uncertainty at the slow corner. The SRAM power behind the IR figure is the
+specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs' timing
+views have a typical corner only, so their paths carry a 10% derate.
 
 ## Using the repository
 
@@ -59,9 +65,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `signoff run --early` on the placed partition and on the placed top.
 
 Other targets: `make model` runs the protocol models (it installs rumur, and
-takes about 7 minutes), `make stt_part-route` and `make anqing_stt-route` build
-each level through global route, and `make checks` runs the project's own
-scripts. Everything is built under `build/`.
+takes about 7 minutes). `make stt_part-final stt_part-views` builds the
+partition to GDS and its timing views, and `make stt_part-signoff` signs it off
+(about 30 minutes). `make anqing_stt-route` builds the top through global
+route. `make checks` runs the project's own scripts (the four-state reset
+simulation, the scan shift simulation and the targets that the sign-off
+command does not measure) and `make flat-timing` times the whole hierarchy
+flat. `make signoff` does all of these from a clean checkout. Everything is
+built under `build/`.
 
 The sign-off command `signoff` is a tool that the project needs; only its
 SIGNOFF PASS signs a level off. The synthesis, layout, simulation and
