@@ -99,8 +99,21 @@ foreach line [split $annotation \n] {
 puts $figures "parasitics unannotated $unannotated partial $partial"
 
 # Read the mode's constraints with the clock trees built
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as its own sign-off sees them with each partition as one block.
+# The partitions' registers are therefore kept out of that mean while the
+# constraints are read.
 set ::clock_tree_built 1
+rename all_registers all_registers_flat
+proc all_registers {args} {
+    lmap object [all_registers_flat {*}$args] {
+        if {[lindex [split [get_full_name $object] /] 0] in $::copies} continue
+        set object
+    }
+}
 read_sdc sdc/anqing_stt_$mode.sdc
+rename all_registers {}
+rename all_registers_flat all_registers
 set_propagated_clock [all_clocks]
 
 # Count unclocked registers, open endpoints and loops
