@@ -39,20 +39,22 @@ puts [format "floorplan: %d partitions of %.2f x %.2f um" $count $part_width $pa
 
 # Stack the die from the south: strip, south row, spine, north row, strip
 set strip [snap $strip_height $row_height]
-set south_y [expr {$core_margin + $strip}]
-set spine_bottom [expr {$core_margin + [snap [expr {$south_y + $part_height - $core_margin}] $row_height]}]
+set south_y [expr {$lane_edge_margin + $strip}]
+set spine_bottom [expr {$lane_edge_margin + [snap [expr {$south_y + $part_height - $lane_edge_margin}] $row_height]}]
 set spine_top [expr {$spine_bottom + [snap $spine_height $row_height]}]
 set north_y $spine_top
-set core_top [expr {$core_margin + [snap [expr {$north_y + $part_height - $core_margin}] $row_height] + $strip}]
-set die_height [expr {$core_top + $core_margin}]
+set core_top [expr {$lane_edge_margin + [snap [expr {$north_y + $part_height - $lane_edge_margin}] $row_height] + $strip}]
+set die_height [expr {$core_top + $lane_edge_margin}]
 set pitch_x [expr {$part_width + $partition_channel}]
 set die_width [snap [expr {2 * $die_end + $columns * $part_width + ($columns - 1) * $partition_channel}] $site_width]
 puts [format "floorplan: die %.2f x %.2f um, spine %.2f to %.2f um, strips %.2f um" \
     $die_width $die_height $spine_bottom $spine_top $strip]
 
-# Keep the core a row inside the die, so that the edge rails and the straps joined to them stay inside
+# Keep the core a row inside the die at the west and east ends, and clear of the lane pins at the north and south
+# The rails' via stacks up to M7 land on M3 and M5, the lane pins' layers, so
+# the first rail must lie beyond the 0.5 um that the pins reach into the die.
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_top]
+    -core_area [list $core_margin $lane_edge_margin [expr {$die_width - $core_margin}] $core_top]
 source $tracks_script
 
 # Place the partitions, north row upright and south row mirrored, lane edges outward

@@ -7,7 +7,7 @@ proc cells_in_box {x1 y1 x2 y2} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
         lassign [$inst getLocation] x y
         if {$x < $x1 * $dbu || $x >= $x2 * $dbu || $y < $y1 * $dbu || $y >= $y2 * $dbu} continue
         set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
@@ -48,7 +48,11 @@ proc report_top_stage {name} {
         lappend lines [format "region %-18s %6.0f of %6.0f um2, %5.1f%%" [$region getName] $used $region_area \
             [expr {100 * $used / $region_area}]]
     }
-    lappend lines [format "region %-18s %6.0f of %6.0f um2, %5.1f%%" all $held $region_total [expr {100 * $held / $region_total}]]
+    set region_share none
+    if {$region_total > 0} {
+        set region_share [format %.1f [expr {100 * $held / $region_total}]]
+        lappend lines [format "region %-18s %6.0f of %6.0f um2, %s%%" all $held $region_total $region_share]
+    }
 
     # Find the spine, strips and channels from the partitions
     set die [$block getDieArea]
@@ -91,17 +95,17 @@ proc report_top_stage {name} {
     lappend lines [format "outside the partitions    %6.0f of %6.0f um2, %5.1f%%" $outside $outside_area \
         [expr {100 * $outside / $outside_area}]]
 
-    # Cells and area of the top's own logic
+    # Cells and area of the top's own logic, fill left out
     set cells 0
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         incr cells
         set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
-    set figures [format "stage %s wns %.1f tns %.1f hold %.1f cells %d area %.0f regions %.1f spine %.1f outside %.1f die %.2fx%.2f" \
-        $name $wns $tns $hold $cells $area [expr {100 * $held / $region_total}] [expr {100 * $spine_cells / $spine_area}] \
+    set figures [format "stage %s wns %.1f tns %.1f hold %.1f cells %d area %.0f regions %s spine %.1f outside %.1f die %.2fx%.2f" \
+        $name $wns $tns $hold $cells $area $region_share [expr {100 * $spine_cells / $spine_area}] \
         [expr {100 * $outside / $outside_area}] $die_width $die_height]
     foreach line $lines {
         puts "flow: $line"

@@ -23,6 +23,7 @@ set target_utilization 0.58
 set partition_channel 2.0
 set die_end 1.0
 set core_margin 0.27
+set lane_edge_margin 1.08
 set spine_height 25.0
 set strip_height 2.0
 set keepout_size {40.0 8.0}

@@ -1,0 +1,53 @@
+# anqing_stt routing
+
+source flow/common/setup.tcl
+source flow/anqing_stt/report.tcl
+source flow/anqing_stt/stage.tcl
+set ::clock_tree_built 1
+open_top_stage 7_cts $repair_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+unset_dont_use $hold_cells
+
+# Route globally and keep the overflow, which detailed routing must clear
+tee -variable route_log {global_route -verbose -allow_congestion}
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    error "route: no congestion table in the global route's output"
+}
+puts "flow: global route overflow $overflow"
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/$route_drc_report
+
+# Repair on extracted wires where the tool can route again after each round
+run_hook routed_repair
+
+# Route once more where the checker still finds markers
+set violations [count_violations $build_dir/reports/8_route_check.rpt]
+if {$violations > 0} {
+    puts "flow: $violations routing violations after repair"
+    detailed_route -output_drc $build_dir/reports/$route_drc_report
+    set violations [count_violations $build_dir/reports/8_route_check.rpt]
+}
+puts "flow: $violations routing violations"
+
+global_connect
+check_placement
+check_top_stage
+
+# Save before extraction, which drops the router's patches, then time the routed wires
+save_stage 8_route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_top_stage 8_route
+report_scenes 8_route
+report_top_clocks 8_route
