@@ -22,6 +22,8 @@ R12  before 9e2f642  stt_part    detailed route (stopped)  \-      \-   \-     0
 R13  before 9e2f642  stt_part    sign-off, timing only     +115.4  0    -2.5   0         \-   \-
 R14  af1e99b         stt_part    sign-off (PASS)           +97.3   0    +12.0  0         0    9,228 um2
 T01  31af342         anqing_stt  global route              +18.4   0    +13.0  0         \-   3,375 um2
+T11  before 4898a9f  anqing_stt  clock tree                -124    \-   -62    \-        \-   \-
+T12  4898a9f         anqing_stt  detailed route            -101.0  \-   +1.9   1         1    \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -32,3 +34,7 @@ Records:
   ``r11_part_clock_tree.rst`` to ``r14_part_signoff.rst``, with excerpts of
   the sign-off report in ``excerpts/``.
 - T01, the top's first placement and global route: ``t01_top_place.rst``.
+- T11 and T12, the top's first clock tree and detailed route:
+  ``t11_top_clock_tree.rst`` and ``t12_top_route.rst``. T12's TNS is
+  -2,029 ps, and its figures rest on the layout tool's own extraction and on
+  the partition's routed views.

@@ -30,11 +30,3 @@ set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-
-# The scan inputs reach only scan inputs of flops, which the held scan enable
-# deselects, so only their hold is timed in func
-set_false_path -setup -from [get_ports scan_in*]
-
-# A scan output carries the end of a partition's chain, which the tester reads
-# only in shift, so only its hold is timed in func
-set_false_path -setup -to [get_ports scan_out*]
