@@ -8,16 +8,17 @@ cache, a directory cache and a replay queue. The shared top (`anqing_stt`)
 walks a two-level table in L2 over AXI4 and takes its descriptors over
 AHB-Lite. The design is built in ASAP7 for 1.0 GHz.
 
-![The placed top: eight partitions around the spine, the west block and the keep-out](runs/pictures/anqing_stt_place.png)
+![The routed top: eight partitions around the spine, the west block and the keep-out](runs/pictures/anqing_stt.png)
 
-The picture is the placed top of run T01 (commit `31af342`, see `runs/`).
+The picture is the routed top of run T12 (commit `4898a9f`, see `runs/`).
 
 ## Status
 
 The partition `stt_part` is signed off: its full `signoff run` gave SIGNOFF
-PASS (run R14, commit `af1e99b`). The top `anqing_stt` has been placed and
-globally routed (run T01), and its clock tree, routing and sign-off are in
-progress, so the block as a whole is **not signed off**. Open items stand in
+PASS (run R14, commit `af1e99b`). The top `anqing_stt` has been taken to
+GDS once (run T12, commit `4898a9f`): it misses setup by 101 ps at the slow
+corner on the AXI4 and AHB-Lite input paths, and its sign-off has not been run
+yet, so the block as a whole is **not signed off**. Open items stand in
 `signoff/pending` where a sign-off run has found them, and in the table below.
 The RTL is not frozen yet, and the ECO revision has not been started.
 
@@ -36,6 +37,7 @@ The RTL is not frozen yet, and the ECO revision has not been started.
 | Partition static IR drop | 0.75% | 0.417% | `af1e99b`, R14 |
 | Top static IR drop | 2.25% | not run yet | |
 | Placed setup slack at SS, top (ideal clocks) | within 50 ps of the period | +17.6 ps placed, +18.4 ps at global route | `31af342`, T01 |
+| Routed setup and hold slack, top | 0 or more | -101.0 ps (TNS -2,029 ps) at SS; hold +1.9 ps at FF (layout tool's extraction) | `4898a9f`, T12 |
 | Global-route overflow, partition and top | none | 0 and 0 | R14; T01 |
 | Partition utilization | 52% starting | 51.6% floorplan, 56.2% routed | P06; R14 |
 | Top placement regions | 58% starting | 58.0% floorplan, 62.0% placed | T01 |
