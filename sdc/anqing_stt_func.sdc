@@ -26,7 +26,10 @@ source sdc/stt_environment.sdc
 source sdc/anqing_stt_ports.sdc
 
 # Scan chain ports
-set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
+# The tester uses them only in shift. In func a scan output carries the end of
+# a partition's chain, about 850 ps from the clock, so both keep almost no
+# outside share there.
+set_input_delay {*}$core_outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
