@@ -14,7 +14,7 @@ def say(text):
 
 
 def read_straps(path, layer):
-    """Centre x of each vertical supply strap on a layer, by net, from the DEF's special nets."""
+    """Centre x and width of each vertical supply strap on a layer, by net, from the DEF's special nets."""
     straps = {}
     units = 1000
     net = None
@@ -35,11 +35,11 @@ def read_straps(path, layer):
             if found:
                 net = found.group(1)
                 continue
-            found = re.search(rf"\b{layer} \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            found = re.search(rf"\b{layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if found and net:
-                x1, y1, x2, y2 = (int(value) for value in found.groups())
+                width, x1, y1, x2, y2 = (int(value) for value in found.groups())
                 if x1 == x2:
-                    straps.setdefault(net, set()).add(x1 / units)
+                    straps.setdefault(net, set()).add((x1 / units, width / units))
     return {net: sorted(xs) for net, xs in straps.items()}
 
 
@@ -51,7 +51,8 @@ def main():
     parser.add_argument("--pitch-x", type=float, default=40.0, help="bump pitch of one rail along x, um")
     parser.add_argument("--pitch-y", type=float, default=50.0, help="bump pitch of one rail along y, um")
     parser.add_argument("--pad", type=float, default=16.0, help="width of a bump pad, um")
-    parser.add_argument("--points", type=int, default=5, help="feed points on the strap under each pad")
+    parser.add_argument("--points", type=int, default=5, help="feed points along the strap under each pad")
+    parser.add_argument("--across", type=int, default=3, help="feed points across the strap under each pad")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
     arguments = parser.parse_args()
 
@@ -64,7 +65,7 @@ def main():
     step = arguments.pad / (arguments.points + 1)
     for net, offset in (("VDD", 0.5), ("VSS", 1.0)):
         xs = straps[net]
-        strap_pitch = xs[1] - xs[0]
+        strap_pitch = xs[1][0] - xs[0][0]
         every = max(1, round(arguments.pitch_x / strap_pitch))
         first = 0 if net == "VDD" else every // 2
         columns = xs[first::every]
@@ -74,10 +75,12 @@ def main():
             rows.append(y)
             y += arguments.pitch_y
         points = []
-        for x in columns:
+        for x, width in columns:
+            offsets = [width * ((2 * side + 1) / (2 * arguments.across) - 0.5) for side in range(arguments.across)]
             for row in rows:
                 for index in range(arguments.points):
-                    points.append(f'["{arguments.layer}", {x:.3f}, {row - arguments.pad / 2 + step * (index + 1):.3f}]')
+                    for offset in offsets:
+                        points.append(f'["{arguments.layer}", {x + offset:.3f}, {row - arguments.pad / 2 + step * (index + 1):.3f}]')
         lines.append(f"{net} = [")
         lines.extend(f"    {point}," for point in points)
         lines.append("]")

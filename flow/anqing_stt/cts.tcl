@@ -64,14 +64,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 estimate_parasitics -placement
-
-# Let hold take setup slack where nothing else mends it, then win the setup back
-# Each input port's hold window takes a tenth of the tree's latency, since its
-# reference register shares no credited clock path with the capturing one.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
-detailed_placement
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 global_connect

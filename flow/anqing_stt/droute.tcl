@@ -32,10 +32,16 @@ detailed_route -output_drc $build_dir/reports/$route_drc_report
 # Repair on extracted wires where the tool can route again after each round
 run_hook routed_repair
 
-# Route once more where the checker still finds markers
+# Route the nets that the checker still marks once more, from their global routes
 set violations [count_violations $build_dir/reports/8_route_check.rpt]
 if {$violations > 0} {
-    puts "flow: $violations routing violations after repair"
+    set nets [marked_nets $build_dir/reports/8_route_check.rpt]
+    puts "flow: $violations routing violations after repair, on [llength $nets] signal nets"
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/$route_drc_report
     set violations [count_violations $build_dir/reports/8_route_check.rpt]
 }

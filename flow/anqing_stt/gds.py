@@ -27,13 +27,18 @@ def main():
     arguments = parser.parse_args()
 
     # Read the DEF with the technology's layer map and the LEFs named here
-    # The technology file names its LEF relative to the DEF's folder, and a
-    # DEF read without it loses its vias with a warning only.
+    # The reader takes a relative LEF path from the DEF's folder and passes over
+    # a LEF that it does not find. A block without its LEF then has no size,
+    # and a mirrored copy of it is placed outside its row, so every path is
+    # made absolute and must exist.
     technology = db.Technology()
     technology.load(arguments.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = arguments.lef
+    missing = [path for path in arguments.lef if not os.path.isfile(path)]
+    if missing:
+        raise SystemExit(f"gds: no LEF file {', '.join(missing)}")
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     config.read_lef_with_def = False
     config.produce_regions = False
     config.produce_placement_blockages = False

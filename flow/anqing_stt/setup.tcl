@@ -58,10 +58,15 @@ set strap_m7_width 0.544
 set strap_m7_spacing 0.576
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
-set mesh_width 1.6
-set mesh_spacing 1.6
-set mesh_pitch 20.0
+# The M8 and M9 mesh carries all eight partitions' current to the bumps, so
+# M8 takes its widest allowed strap (2 um) at twice the count and M9 is 4 um wide.
 set mesh_offset 4.0
+set m8_width 2.0
+set m8_spacing 3.0
+set m8_pitch 10.0
+set m9_width 4.0
+set m9_spacing 6.0
+set m9_pitch 20.0
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 

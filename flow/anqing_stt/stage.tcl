@@ -127,6 +127,21 @@ proc count_violations {file} {
     return $count
 }
 
+# Signal nets that a checker's report names
+proc marked_nets {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
 # Skew and latency of each clock at every corner, the partitions' clock pins with their insertion delay
 proc report_top_clocks {name} {
     set file $::build_dir/reports/${name}_clock.rpt
