@@ -49,7 +49,7 @@ def main():
     parser.add_argument("--toml", required=True, help="sign-off configuration whose bump block is replaced")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch-x", type=float, default=40.0, help="bump pitch of one rail along x, um")
-    parser.add_argument("--pitch-y", type=float, default=50.0, help="bump pitch of one rail along y, um")
+    parser.add_argument("--pitch-y", type=float, default=40.0, help="bump pitch of one rail along y, um")
     parser.add_argument("--pad", type=float, default=16.0, help="width of a bump pad, um")
     parser.add_argument("--points", type=int, default=5, help="feed points along the strap under each pad")
     parser.add_argument("--across", type=int, default=3, help="feed points across the strap under each pad")
