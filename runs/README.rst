@@ -24,6 +24,7 @@ R14  af1e99b         stt_part    sign-off (PASS)           +97.3   0    +12.0  0
 T01  31af342         anqing_stt  global route              +18.4   0    +13.0  0         \-   3,375 um2
 T11  before 4898a9f  anqing_stt  clock tree                -124    \-   -62    \-        \-   \-
 T12  4898a9f         anqing_stt  detailed route            -101.0  \-   +1.9   1         1    \-
+T13  976e9d5         anqing_stt  sign-off (FAIL)           +47.8   0    -27.6  1         1    3,735 um2
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -38,3 +39,6 @@ Records:
   ``t11_top_clock_tree.rst`` and ``t12_top_route.rst``. T12's TNS is
   -2,029 ps, and its figures rest on the layout tool's own extraction and on
   the partition's routed views.
+- T13, the top's first full sign-off: ``t13_top_signoff.rst``, with an
+  excerpt of the report in ``excerpts/``. Its DRC count is the deck's, on 320
+  of the die's 1,596 windows.
