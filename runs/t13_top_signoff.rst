@@ -65,10 +65,12 @@ the bumps is not what sets the drop. The DRC marker lies among abutting cells
 of the pending-walk table. The deck ran on 320 of the die's 1,596 windows.
 
 The constraint audit that serves sdc, exceptions, clocks and constrained
-traces every one of the 7,000 lane ports with propagated clocks. It had
-written 47,000 of about 81,000 lines when it timed out. The placed top passes
-the same four checks in the early run, and the configuration now asks for a
-patience of 6. The gate-level runs fail on an assertion of the partition's
+traces every one of the 7,000 lane ports on its own in a whole run, with
+parasitics and propagated clocks. It had written 47,000 of about 81,000 lines
+when it timed out. A second run of these checks at patience 6 wrote about 260
+lines a minute on the lane ports and was stopped after 110 minutes, so the
+configuration now asks for patience 12. The placed top passes sdc, exceptions
+and constrained in the early run, which traces a bus's bits together. The gate-level runs fail on an assertion of the partition's
 replay queue (stt_replay_queue.sv:338 and 341), on the synthesized netlist as
 well as on the final one. The record check wants the top's figures in
 runs/signoff.csv from a run with --record.
