@@ -16,9 +16,11 @@ The picture is the routed top of run T12 (commit `4898a9f`, see `runs/`).
 
 The partition `stt_part` is signed off: its full `signoff run` gave SIGNOFF
 PASS (run R14, commit `af1e99b`). The top `anqing_stt` has been taken to
-GDS once (run T12, commit `4898a9f`): it misses setup by 101 ps at the slow
-corner on the AXI4 and AHB-Lite input paths, and its sign-off has not been run
-yet, so the block as a whole is **not signed off**. Open items stand in
+GDS, and its first full sign-off (run T13) gives SIGNOFF FAIL with 20 checks
+passing: input-port hold misses up to 27.6 ps, VDD drop 2.36% against 2.25%,
+one DRC marker, gate-level simulation stopped by the partition's assertions
+from a random start, and a constraint audit that timed out. The block as a
+whole is **not signed off**; `signoff/pending` lists each miss. Open items stand in
 `signoff/pending` where a sign-off run has found them, and in the table below.
 The RTL is not frozen yet, and the ECO revision has not been started.
 
@@ -35,7 +37,7 @@ The RTL is not frozen yet, and the ECO revision has not been started.
 | Partition hold slack, signed off | 0 or more | +12.0 ps (FF) | `af1e99b`, R14 |
 | Grouping loop slack at SS after routing | 150 ps | +308 ps | `af1e99b`, R14 (own timing session on sign-off's parasitics) |
 | Partition static IR drop | 0.75% | 0.417% | `af1e99b`, R14 |
-| Top static IR drop | 2.25% | not run yet | |
+| Top static IR drop | 2.25% | 2.36% on VDD (miss), VSS within | T13, after it |
 | Placed setup slack at SS, top (ideal clocks) | within 50 ps of the period | +17.6 ps placed, +18.4 ps at global route | `31af342`, T01 |
 | Routed setup and hold slack, top | 0 or more | -101.0 ps (TNS -2,029 ps) at SS; hold +1.9 ps at FF (layout tool's extraction) | `4898a9f`, T12 |
 | Global-route overflow, partition and top | none | 0 and 0 | R14; T01 |
