@@ -93,7 +93,18 @@ module stt_fill_buffer
   assign head_dir_fill = slot_dir_fill[head];
   assign head_leaf_base = slot_leaf_base[head];
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has acted
+  // In a gate-level run of the top, this block starts from random states and
+  // its registered reset arrives some cycles after the reset pin's.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     pop |-> slot_valid[head]);
+`endif
 
 endmodule

@@ -210,14 +210,25 @@ module stt_grouper
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has acted
+  // In a gate-level run of the top, this block starts from random states and
+  // its registered reset arrives some cycles after the reset pin's.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Check credits and groups
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     credit_return |-> (credits != CREDIT_W'(REPLAY_DEPTH)) || issue);
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     busy |-> (members & remaining) == '0 && (members & lead) == lead && lead != '0);
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     !busy |-> remaining == '0);
+`endif
 
 endmodule

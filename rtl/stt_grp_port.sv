@@ -75,7 +75,18 @@ module stt_grp_port
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has acted
+  // In a gate-level run of the top, this block starts from random states and
+  // its registered reset arrives some cycles after the reset pin's.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     in_valid |-> in_ready && in_present);
+`endif
 
 endmodule

@@ -356,18 +356,29 @@ module stt_lookup
   assign dir_wdata = sweep_active ? '0
                    : {{(64-PAGE_W-8-DESC_W-1){1'b0}}, 1'b1, fill_desc, fill_line[LINE_W-1 -: 8], fill_leaf_base};
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has acted
+  // In a gate-level run of the top, this block starts from random states and
+  // its registered reset arrives some cycles after the reset pin's.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Check the port schedule and the cache contents
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     group_valid |-> !stall_q);
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     p4_valid |-> !(fill_start || fill_write || sweep_active));
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     looked_up |-> $onehot0(way_match));
 
   // A set never holds a line twice
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     fill_write |-> $onehot0(way_match));
+`endif
 
 endmodule

@@ -331,22 +331,33 @@ module stt_replay_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has acted
+  // In a gate-level run of the top, this block starts from random states and
+  // its registered reset arrives some cycles after the reset pin's.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Check occupancy
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     enqueue |-> !entry_valid[tail]);
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     count <= COUNT_W'(REPLAY_DEPTH));
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     from_head == {REPLAY_DEPTH{1'b1}} << head);
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     (entry_unsent & ~(entry_valid & ~entry_resolved)) == '0);
 
   // A completion finds no unsent entry of its line, since an older entry
   // of that line is still waiting for it
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     (entry_unsent & done_match) == '0);
+`endif
 
 endmodule

@@ -112,10 +112,21 @@ module stt_req_port
   assign p0_valid = head_valid;
   assign p0_empty = ~head_valid;
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) accept |-> ~skid_valid);
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has acted
+  // In a gate-level run of the top, this block starts from random states and
+  // its registered reset arrives some cycles after the reset pin's.
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) p0_take |-> head_valid);
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) skid_valid |-> head_valid);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) accept |-> ~skid_valid);
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) p0_take |-> head_valid);
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) skid_valid |-> head_valid);
+`endif
 
 endmodule
