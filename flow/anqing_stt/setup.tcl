@@ -54,9 +54,12 @@ set rc_script flow/anqing_stt/rc.tcl
 # The deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen
 # leaves by default, so both connections get a wider cut pitch.
 set part_supply_layer M6
+# A partition's current crosses its thin M6 straps sideways to the nearest M7
+# strap, which at a 10.8 um pitch cost about half of the top's 2.36% drop
+# (run T13), so the M7 straps stand twice as dense.
 set strap_m7_width 0.544
 set strap_m7_spacing 0.576
-set strap_m7_pitch 10.8
+set strap_m7_pitch 5.4
 set strap_m7_offset 2.0
 # The M8 and M9 mesh carries all eight partitions' current to the bumps, so
 # M8 takes its widest allowed strap (2 um) at twice the count and M9 is 4 um wide.
