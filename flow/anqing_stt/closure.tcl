@@ -14,6 +14,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set scan_skip {*/meta*}
 set scan_column_width 2.5
 set scan_lockup_clock fab_clk
+# The constraints time the scan inputs of these chains, which the west end's
+# fab_clk flops head, against fab_clk.
+set scan_fab_chains {0 8}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
 

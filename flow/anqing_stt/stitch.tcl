@@ -183,6 +183,9 @@ foreach chain [lsort -integer [dict keys $segments]] {
     set out_port [lindex $scan_out_ports $chain]
     set head [snake [lmap flop $piece { if {[lindex $flop 3] ne $scan_lockup_clock} continue; set flop }]]
     set tail [snake [lmap flop $piece { if {[lindex $flop 3] eq $scan_lockup_clock} continue; set flop }]]
+    if {([llength $head] > 0) != ($chain in $scan_fab_chains)} {
+        error "stitch: chain $chain takes [llength $head] fab_clk flops, but the constraints time only chains $scan_fab_chains against fab_clk"
+    }
 
     # Take the partition's scan input off the port and its buffers
     set part_in [$inst findITerm scan_in\[$part_chain\]]
