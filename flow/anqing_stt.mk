@@ -127,7 +127,12 @@ $(TOP_BUILD)/8_route.stamp: $(TOP_BUILD)/7_cts.odb flow/anqing_stt/droute.tcl $(
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.stamp
 	$(call late_stage,droute,flow/anqing_stt/droute.tcl)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/8_route.odb flow/anqing_stt/final.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb flow/anqing_stt/eco.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
+	$(call write_stamp,$(TOP_VIEWS))
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
+	$(call late_stage,eco,flow/anqing_stt/eco.tcl)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/9_eco.odb flow/anqing_stt/final.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
 	$(call write_stamp,$(TOP_VIEWS))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(call late_stage,final,flow/anqing_stt/final.tcl)
@@ -168,7 +173,7 @@ anqing_stt-early: $(TOP_BUILD)/4_place.odb anqing_stt-part-views
 	signoff run signoff/anqing_stt.toml --early $(TOP_BUILD)/4_place.def -D part_views=$(PART_VIEWS) --out $(BUILD)/signoff-early-top
 
 .PHONY: anqing_stt-part-views anqing_stt-synth anqing_stt-floorplan anqing_stt-scan anqing_stt-grid anqing_stt-place \
-	anqing_stt-route anqing_stt-pictures anqing_stt-early anqing_stt-stitch anqing_stt-cts anqing_stt-droute anqing_stt-final \
+	anqing_stt-route anqing_stt-pictures anqing_stt-early anqing_stt-stitch anqing_stt-cts anqing_stt-droute anqing_stt-eco anqing_stt-final \
 	anqing_stt-gds anqing_stt-chains anqing_stt-picture anqing_stt-bumps anqing_stt-signoff
 anqing_stt-part-views: $(PART_VIEWS)/stt_part_slow.lib $(PART_VIEWS)/stt_part_typical.lib $(PART_VIEWS)/stt_part_fast.lib
 anqing_stt-synth: $(TOP_BUILD)/synth.v
@@ -181,6 +186,7 @@ anqing_stt-pictures: $(TOP_BUILD)/layout.png $(TOP_BUILD)/congestion.png
 anqing_stt-stitch: $(TOP_BUILD)/6_stitch.odb
 anqing_stt-cts: $(TOP_BUILD)/7_cts.odb
 anqing_stt-droute: $(TOP_BUILD)/8_route.odb
+anqing_stt-eco: $(TOP_BUILD)/9_eco.odb
 anqing_stt-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/scan_chains.txt
 anqing_stt-gds: $(TOP_BUILD)/final.gds
 anqing_stt-chains: $(TOP_BUILD)/scan_chains.txt

@@ -35,6 +35,12 @@ set setup_margin 5
 set hold_margin 5
 set routed_hold_margin 3
 
+# Hold closure on the routed layout
+# The margins cover the few picoseconds by which the flow's extraction and
+# sign-off's read setup and hold apart.
+set eco_setup_margin 10
+set eco_hold_margin 6
+
 # Routing and fill
 set route_drc_report 8_route_drc.rpt
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -20,8 +20,9 @@ run_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# Time the ports against the built tree
+# Time the ports against the built tree, with its wires estimated
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_top_modes
 estimate_parasitics -placement
 

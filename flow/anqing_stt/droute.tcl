@@ -32,20 +32,8 @@ detailed_route -output_drc $build_dir/reports/$route_drc_report
 # Repair on extracted wires where the tool can route again after each round
 run_hook routed_repair
 
-# Route the nets that the checker still marks once more, from their global routes
-set violations [count_violations $build_dir/reports/8_route_check.rpt]
-if {$violations > 0} {
-    set nets [marked_nets $build_dir/reports/8_route_check.rpt]
-    puts "flow: $violations routing violations after repair, on [llength $nets] signal nets"
-    global_route -start_incremental
-    foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/$route_drc_report
-    set violations [count_violations $build_dir/reports/8_route_check.rpt]
-}
-puts "flow: $violations routing violations"
+# Route the nets that the checker still marks once more
+reroute_marked_nets $build_dir/reports/8_route_check.rpt
 
 global_connect
 check_placement
@@ -53,7 +41,7 @@ check_top_stage
 
 # Save before extraction, which drops the router's patches, then time the routed wires
 save_stage 8_route
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_routed_top $build_dir/8_route.spef
 report_top_stage 8_route
 report_scenes 8_route
 report_top_clocks 8_route

@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/anqing_stt/report.tcl
 source flow/anqing_stt/stage.tcl
 set ::clock_tree_built 1
-open_top_stage 8_route $repair_corners
+open_top_stage 9_eco $repair_corners
 
 # Fill the rows
 filler_placement $fill_cells
@@ -38,10 +38,9 @@ write_scan_segments $chains $build_dir/scan_segments.txt
 # Count routing violations
 puts "flow: [count_violations $build_dir/reports/final_check.rpt] routing violations"
 
-# Extract and time each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# Extract and time each scene as sign-off does
+time_routed_top $build_dir/final.spef
+set_signoff_aim -off
 report_top_stage final
 report_scenes final
 report_top_clocks final

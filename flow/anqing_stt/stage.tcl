@@ -31,27 +31,38 @@ proc read_top_libraries {corners} {
 
 # Read the constraints of every mode, each timed at every corner
 # The first mode takes over the default scenes, and every other mode gets a
-# scene of its own at each corner, named after both.
+# scene of its own at each corner, named after both. A mode's scenes must stand
+# before its constraints are read, since the port delays count from the mean
+# clock arrival in the mode's own scenes.
 proc read_top_modes {} {
     set corners [array names ::corner_libraries]
     set first [lindex $::flow_modes 0]
     set main_sdc $::flow_sdc
     foreach {mode ::flow_sdc} $::flow_modes {
         set_mode $mode
+        if {$mode ne $first} {
+            set scenes [lmap scene [sta::scenes] { $scene name }]
+            foreach corner $corners {
+                if {"${mode}_$corner" ni $scenes} {
+                    define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+                }
+            }
+        }
         read_constraints
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_propagated_clock [all_clocks]
         }
-        if {$mode eq $first} continue
-        set scenes [lmap scene [sta::scenes] { $scene name }]
-        foreach corner $corners {
-            if {"${mode}_$corner" ni $scenes} {
-                define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
-            }
-        }
     }
     set ::flow_sdc $main_sdc
     set_mode $first
+}
+
+# Extract the routed wires, time them in every scene and read the modes again
+# Each mode's port delays then count from the mean clock arrival on the
+# extracted wires.
+proc time_routed_top {file} {
+    time_extracted $file
+    read_top_modes
 }
 
 # Open an earlier stage at several corners and in every mode
@@ -140,6 +151,24 @@ proc marked_nets {file} {
     }
     close $channel
     return $nets
+}
+
+# Count the checker's violations, and route the signal nets that it marks once
+# more from their global routes
+proc reroute_marked_nets {file} {
+    set violations [count_violations $file]
+    if {$violations > 0} {
+        set nets [marked_nets $file]
+        puts "flow: $violations routing violations after repair, on [llength $nets] signal nets"
+        global_route -start_incremental
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::build_dir/reports/$::route_drc_report
+        set violations [count_violations $file]
+    }
+    puts "flow: $violations routing violations"
 }
 
 # Skew and latency of each clock at every corner, the partitions' clock pins with their insertion delay
