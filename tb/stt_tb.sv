@@ -1454,6 +1454,8 @@ module stt_tb;
       end
     end
 
+    directory_set_conflict();
+
     // run tile-edge traffic
     $display("cycle %0d: tile-edge traffic", cycle);
     latency_min = 10;
@@ -1468,6 +1470,40 @@ module stt_tb;
     bench::drain("tile-edge traffic");
     bench::check_counters();
     bench::finish_run();
+  endtask
+
+  // share one directory set between two regions
+  task automatic directory_set_conflict();
+    logic [23:0] keys[LANES];
+    logic [39:0] older;
+    logic [39:0] newer;
+    $display("cycle %0d: two regions on one directory set in partition 0, a one-level walk of the older ending after the newer one's fill", cycle);
+    older = bench::directory_address(bench::region_page(2), 24'h000600);
+    newer = bench::directory_address(bench::region_page(2), 24'h010600);
+    send_queue[0].push_back(bench::same_key_request(2, 8'h14, 24'h000600));
+    bench::drain("the older region's directory fill");
+
+    // hold a walk under the cached entry past the newer region's fill
+    slow_lines.push_back(bench::leaf_address(2, 24'h000610));
+    slow_latency = 200;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane] = lane < 8 ? 24'h000610 : 24'h010600;
+    end
+    send_queue[0].push_back(bench::keyed_request(2, 8'h15, 16'hFFFF, keys));
+    bench::drain("a slow one-level walk beside a two-level walk");
+    slow_lines.delete();
+    if (reads_of[longint'(older)] != 1) begin
+      fail($sformatf("a miss under a cached directory entry read that entry again (%0d reads)", reads_of[longint'(older)]));
+    end
+
+    // miss again under the older region, whose entry the newer one replaced
+    send_queue[0].push_back(bench::same_key_request(2, 8'h16, 24'h000620));
+    bench::drain("a miss under the replaced directory entry");
+    if (reads_of[longint'(older)] != 2 || reads_of[longint'(newer)] != 1) begin
+      fail($sformatf("directory entries of one set read %0d times (older region) and %0d times (newer region), expected 2 and 1, so a walk that read no directory refilled it",
+                     reads_of[longint'(older)], reads_of[longint'(newer)]));
+    end
+    $display("cycle %0d: the older region's entry was read again after the newer one replaced it", cycle);
   endtask
 
   // replay the model's vectors
