@@ -174,20 +174,26 @@ def partition_utilization(design, cells):
     return 100.0 * used / core, f"{used:.0f} of {core:.0f} um2"
 
 
-def region_utilization(design, cells):
-    if not design["groups"]:
-        raise InputError(f"{design['path']}: no GROUPS section")
+def region_utilization(design, cells, plan=None):
+    """Logic area of the regions' members over the regions' area.
+
+    The flow drops the regions once the cells are placed, so a later layout
+    takes the regions and their members from the placed one (plan) and the
+    members' final cells from its own components."""
+    plan = plan or design
+    if not plan["groups"]:
+        raise InputError(f"{plan['path']}: no GROUPS section")
     masters = {name: master for name, master, _ in design["components"]}
     used = 0.0
     total = 0.0
-    for group, (region, members) in design["groups"].items():
-        if region not in design["regions"]:
-            raise InputError(f"{design['path']}: group {group} has no region")
-        total += sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in design["regions"][region])
+    for group, (region, members) in plan["groups"].items():
+        if region not in plan["regions"]:
+            raise InputError(f"{plan['path']}: group {group} has no region")
+        total += sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in plan["regions"][region])
         for member in members:
             names = [member] if member in masters else fnmatch.filter(masters, member)
             used += sum(area(cells, masters[name]) for name in names if kind_of(cells, masters[name]) == "logic")
-    return 100.0 * used / total, f"{used:.0f} of {total:.0f} um2 in {len(design['groups'])} regions"
+    return 100.0 * used / total, f"{used:.0f} of {total:.0f} um2 in {len(plan['groups'])} regions"
 
 
 def spine_utilization(design, cells, partition):
@@ -353,7 +359,8 @@ def main():
         table.add(TOP, "utilization of regions, placed", f"{REGION_START_PCT:.0f}% at start",
                   lambda: (need_partition_lef(), region_utilization(design(placed[TOP]), cells))[1])
         table.add(TOP, "utilization of regions, final", f"{REGION_START_PCT:.0f}% at start",
-                  lambda: (need_partition_lef(), region_utilization(design(final[TOP]), cells))[1])
+                  lambda: (need_partition_lef(),
+                           region_utilization(design(final[TOP]), cells, design(placed[TOP])))[1])
         table.add(TOP, "utilization of spine and channels", f"{SPINE_PLANNED_PCT:.0f}% planned",
                   lambda: (need_partition_lef(), spine_utilization(design(final[TOP]), cells, PART))[1])
 
