@@ -6,6 +6,7 @@ module stt_tb;
   import stt_tb_pkg::*;
 
   localparam int RESET_GRACE = 8;
+  localparam int COLUMNS = 4;
   localparam int SWEEP_CYCLES = 256;
 
   // clocks and resets
@@ -347,10 +348,14 @@ module stt_tb;
         end
       end
     end
-    if (core_reset && cycle > core_reset_fell + RESET_GRACE) begin
+
+    // Edge k after core_rst_n fell samples cycle core_reset_fell + k - 1. The
+    // lane ports of column c stop within c + 2 cycles, so from edge c + 3 on.
+    if (core_reset) begin
       for (int p = 0; p < PARTS; p++) begin
-        if (req_ready[p] || grp_valid[p]) begin
-          fail($sformatf("partition %0d has req_ready %0d grp_valid %0d during core reset", p, req_ready[p], grp_valid[p]));
+        if (cycle >= core_reset_fell + p % COLUMNS + 2 && (req_ready[p] || grp_valid[p])) begin
+          fail($sformatf("partition %0d in column %0d has req_ready %0d grp_valid %0d at edge %0d of the core reset", p, p % COLUMNS,
+                         req_ready[p], grp_valid[p], cycle - core_reset_fell + 1));
         end
       end
     end
