@@ -79,7 +79,10 @@ set v8_cut_pitch 0.114
 # partitions' grid, and the spine's buses run on the horizontal layers.
 set place_density 0.58
 set place_setup_margin 50
-set signal_layers M1-M7
+# Signals start at M2, as in the partition. Router jogs on M1 beside a cell's
+# V0 widened the M1 there, which the deck's V0.M1.AUX.3 rule marks (runs T13
+# and T14).
+set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 set port_buffer BUFx2_ASAP7_75t_R
