@@ -72,7 +72,10 @@ Review of the plan
      - ``test=tile_edge`` (one line from three partitions read once) and
        ``test=protocol`` (a repeat lookup swept across the fill of its line,
        every line read once). Every run fails a line read again while its read
-       is outstanding.
+       is outstanding. No run reaches a fill of a line that a way already
+       holds, since the completion and fill-buffer compares rule it out, so
+       the rewrite rule itself is not exercised (the partition's mutation
+       check leaves a mutant alive there, run R15).
    * - 6
      - A walk issued under the old table base returns after a descriptor write
        and an invalidation and fills the swept cache with the old frame. A
@@ -94,7 +97,9 @@ Review of the plan
        core. The bridge's holding registers have no reset, and a fab reset drops
        only the request.
      - ``test=reset_core`` and ``test=reset_fab``, each in mid-traffic with an
-       access in the first cycle after the reset.
+       access in the first cycle after the reset. ``test=reset_core`` also
+       fails a partition whose lane ports still accept c + 2 cycles after the
+       reset asserts, c being its column.
    * - 8
      - A directory read that returned SLVERR filled the directory cache with
        undefined data, and a later miss under that entry returned a wrong

@@ -112,9 +112,9 @@ Instantiating the block
 -----------------------
 
 Instantiate ``anqing_stt`` with no parameter override. The outline was planned
-as 560 x 265 um and is 569.21 x 271.89 um as built from the partition's
-abstract (run T01), with its origin at the south-west corner. The positions
-below are those of run T01's floorplan.
+as 560 x 265 um and is 569.21 x 273.51 um as built from the partition's
+abstract, with its origin at the south-west corner. The positions below are
+those of the signed-off layout (run T15).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ below are those of run T01's floorplan.
      - M3 and M5
    * - ``axi_*``, ``ahb_*``, clocks, resets, ``scan_*``
      - west
-     - y = 123.89 to 148.00
+     - y = 124.75 to 148.76
      - M4 and M6
 
 Each partition is 140.29 um wide. Partitions 0 to 3 (north) and 4 to 7
@@ -142,10 +142,10 @@ Each partition is 140.29 um wide. Partitions 0 to 3 (north) and 4 to 7
 SM's pins lie on the die edge straight outside its partition's own lane pins,
 in the same order and on the same layers. Each SM must abut the block at the
 span of its partition, because its lane ports have a tight budget. AXI4 to L2
-and AHB-Lite arrive at the west end, within the spine (y = 123.39 to
-148.50 um). If you mirror the block, the spans move with it.
+and AHB-Lite arrive at the west end, within the spine (y = 124.20 to
+149.31 um). If you mirror the block, the spans move with it.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh over the
+The block uses M1 to M7 (signals from M2) and M8 and M9 for its power mesh over the
 whole outline, so no chip route may cross it.
 
 Clocks and resets
@@ -280,9 +280,11 @@ Scan
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 reached at the west edge. Chain ``k`` runs through segment ``k`` of the top's
 flops and then through chain ``k mod 2`` of partition ``k / 2`` (rounded
-down). A chain holds about 2,900 partition flops and a top segment of about
-260, from the 5,788 registers of the partition (run R01) and the 4,224 of the
-top (run T01). The chain order in the hand-off will give the exact lengths.
+down). A chain holds 2,894 partition flops and a top segment of 263 or 264
+flops, so 3,157 or 3,158 in all; ``scan_chains.txt`` in the hand-off gives the
+order. Every ``fab_clk`` flop stands at the west end and is stitched into
+chain 0 or 8, so ``scan_in[0]`` and ``scan_in[8]`` are timed against
+``fab_clk`` and the other scan inputs against ``core_clk``.
 
 .. list-table::
    :header-rows: 1

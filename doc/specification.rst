@@ -640,6 +640,15 @@ setup has the other half. The ``shift`` SDC defines both clocks as one
 synchronous group so that hold is checked across them. In ``func`` this path
 ends at a scan input that ``scan_en`` deselects.
 
+The ``fab_clk`` flops all lie in the west end, so stitching by location puts
+them into chains 0 and 8. The constraints of both modes time ``scan_in[0]`` and
+``scan_in[8]`` against ``fab_clk``, the clock that first captures them, and the
+other scan inputs against ``core_clk``. Timed against ``core_clk``, whose
+registers are clocked about 100 ps earlier at the slow corner, the two inputs
+needed that much hold delay in ``shift``, which in ``func`` used up the setup
+of the same path under the crossing's one-period bound. The stitch stage stops
+if a ``fab_clk`` flop falls into another chain.
+
 Wide data registers are clocked through ``stt_clock_gate``: the P0 request and
 skid registers, the P1 and P2 registers, the grouper's held matrix and keys,
 the replay queue's entries and the shadow table in the partition, and the
@@ -905,13 +914,17 @@ planned positions, in um from the die's south-west corner, are these:
      - west edge
      - 120 to 145
 
-Built from the partition's abstract, the die is 569.21 x 271.89 um, 2.09:1 (run
-T01). Its width is 2 x 1.0 + 4 x 140.29 + 3 x 2.0, about 569.2 um, rounded up
-to the 0.054 um site grid. The floorplan script rounds the strips to 2.16 um
-and the spine to 25.11 um, whole rows of 0.27 um, and keeps the core one row
-inside the die, so the height is 0.27 + 2.16 + 120.96 + 25.11 + 120.96 + 2.16 +
-0.27 = 271.89 um. The spine then lies at y = 123.39 to 148.50 um, and the
-keep-out at x = 406.98 to 446.98 um, y = 140.50 to 148.50 um.
+Built from the partition's abstract, the die is 569.21 x 273.51 um, 2.08:1.
+Its width is 2 x 1.0 + 4 x 140.29 + 3 x 2.0, about 569.2 um, rounded up to the
+0.054 um site grid. The floorplan script rounds the strips to 2.16 um and the
+spine to 25.11 um, whole rows of 0.27 um. At the north and south edges the
+core stays 1.08 um inside the die, because the rails' via stacks land on M3
+and M5, the lane pins' layers, and must clear the 0.5 um that the pins reach
+into the die. The height is 1.08 + 2.16 + 120.96 + 25.11 + 120.96 + 2.16 +
+1.08 = 273.51 um. The spine then lies at y = 124.20 to 149.31 um, and the
+keep-out at x = 406.98 to 446.98 um, y = 141.31 to 149.31 um. The first
+floorplan (run T01) kept the core one row inside the die and was 271.89 um
+tall.
 
 The west-end pins are 139 for AXI4, 94 for AHB-Lite, 4 for clocks and resets
 and 34 for scan, 271 in all. On alternate tracks of M4 and M6, the 25 um of
@@ -964,7 +977,7 @@ Routing layers
      - M2 to M6, and M1 inside the cells
      - rails on M1 and M2, straps on M5 and M6
    * - Top
-     - M1 to M7
+     - M2 to M7, and M1 inside the cells
      - M7 straps onto the partitions' M6, a mesh on M8 and M9
 
 M7 is left open over the spine as well as over the partitions and the
@@ -991,9 +1004,14 @@ One column puts 40 mW within 138 x 109 um there, 2.7 W/mm2 including the spine.
 The top therefore takes three quarters of the budget, with wide M8 and M9
 straps and bump sources over the two macro rows.
 
-The kit's technology data give M8 and M9 no resistance, so a drop figure
-computed from the layout can leave out the top's mesh. The first IR run must
-show whether it does. No IR run has been made yet.
+The kit's technology data give M8 and M9 no resistance, so the flow gives
+them the extraction rules' values, and sign-off takes its own resistances for
+every layer. Sign-off feeds a partition's whole power into its M6 pin straps
+at one point, so the current runs sideways in those thin straps (0.38 ohm a
+square, 0.29 um wide) to the nearest M7 strap. With the M7 straps at 10.8 um
+this cost about 10 mV of a 16.5 mV drop (2.36% on VDD, run T13). At a 5.4 um
+pitch the drop is 1.79% on VDD and 1.63% on VSS, against the partition's own
+0.417%.
 
 Clocking
 --------
