@@ -10,16 +10,15 @@ set_extraction_rules_file $extraction_rules
 unset_dont_use $hold_cells
 
 # Time the extracted wires as sign-off does
-# The flow's aim counts crosstalk, which sign-off leaves out, so it reads hold
-# at the AXI4 and scan inputs tens of picoseconds worse and finds no room for
-# hold buffers within its own setup estimate (run T13).
+# The layout tool's own estimate of sign-off counts crosstalk, which sign-off
+# leaves out, so it reads hold at the AXI4 and scan inputs tens of picoseconds
+# worse and finds no room for hold buffers within its setup estimate (run T13).
 time_routed_top $build_dir/9_eco_before.spef
-set_signoff_aim -off
+run_hook plain_timing
 report_scenes 9_eco_before
 
 # Mend hold and keep setup, routing again after each round
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -hold_args [list -max_buffer_percent $hold_buffer_percent] -extract_args [list -ext_model_file $extraction_rules]
+run_hook routed_hold
 
 # Route the nets that the checker still marks once more
 reroute_marked_nets $build_dir/reports/9_eco_check.rpt
@@ -31,7 +30,7 @@ save_stage 9_eco
 
 # Time the result in every scene as sign-off does
 time_routed_top $build_dir/9_eco.spef
-set_signoff_aim -off
+run_hook plain_timing
 report_top_stage 9_eco
 report_scenes 9_eco
 report_top_clocks 9_eco

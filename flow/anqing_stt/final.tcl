@@ -40,7 +40,7 @@ puts "flow: [count_violations $build_dir/reports/final_check.rpt] routing violat
 
 # Extract and time each scene as sign-off does
 time_routed_top $build_dir/final.spef
-set_signoff_aim -off
+run_hook plain_timing
 report_top_stage final
 report_scenes final
 report_top_clocks final
