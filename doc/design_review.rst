@@ -129,7 +129,9 @@ Review of the plan
        specification counts 437 signals (19.9 um) and 236 past the keep-out
        (10.7 um).
      - Run T01: global route of the top with no overflow, and its congestion
-       map.
+       map. Run T15: the routed top, whose routing stage's global route left 2
+       overflows that detailed routing cleared, with no router violation and
+       sign-off's routing and DRC checks passing.
    * - 11
      - 5,400 scan flops take 1,970 um2, which leaves 0.081 um2 for each other
        cell, below the smallest gate. Macro channels of 3.2 um cannot carry
@@ -138,7 +140,8 @@ Review of the plan
      - The partition is planned at 138 x 118 um with 5 um macro channels, and
        is sized again from the first synthesis.
      - Runs P01 to P06: ``stt_part`` placed at 53.2 to 53.8% with its macro
-       row, and global routes with no overflow in P01 to P05.
+       row, and global routes with no overflow in P01 to P05. Runs R14 and
+       R15: the partition signed off at 56.2% routed utilization.
    * - 12
      - A grouping loop spread over the 130 um lane datapath adds about 190 ps
        of wire to about 700 ps of logic and register overhead. The ECO adds 65
@@ -148,7 +151,8 @@ Review of the plan
        only the mask and the matrix, and it keeps 150 ps of slack after routing.
        The ECO spares sit inside the fence.
      - Run P05: the loop at +167 ps after placement and +165 ps after global
-       route. The slack after routing has not been run.
+       route. Run R14: +308 ps after routing, on sign-off's parasitics, and
+       +307.6 ps in each copy in flat timing (run F01).
    * - 13
      - The 20 mW of SRAM in each partition lies in a band beside the spine, near
        3 W/mm2. The top's drop there was estimated at 2.4 to 4.9%, against a
@@ -156,7 +160,9 @@ Review of the plan
      - Medium
      - The drop is split as 0.75% in the partition and 2.25% at the top, with
        bump sources and wide M8 and M9 straps over the band.
-     - The sign-off check ``ir`` at both levels, not yet run.
+     - The sign-off check ``ir`` at both levels: 0.417% in the partition
+       (runs R14 and R15) and 1.79% on VDD at the top (run T15), read together
+       by the project's target check.
    * - 14
      - Over the spine and channels, the top's 2,400 um2 of cells are far below
        58% utilization, because routing sets the spine's height.
@@ -164,13 +170,15 @@ Review of the plan
      - 58% is held in the top's placement regions, and the utilization over
        the whole spine is reported with its reason.
      - Run T01: 58.0% in the placement regions and 16.6% over the spine and
-       channels, from the floorplan script.
+       channels, from the floorplan script. Run T15: 60.4% and 21.1% routed,
+       from the project's target check.
    * - 15
      - Each lane port at the top needs a buffer, 6,824 in all, and no
        rows were left between the die edge and the partitions.
      - Medium
      - A strip of rows 2 um tall runs along the north and the south die edge.
-     - The sign-off check ``electrical`` of the top, not yet run.
+     - The sign-off check ``electrical`` of the top, passed in runs T14 and
+       T15.
 
 Second review of the plan
 -------------------------
@@ -226,8 +234,8 @@ adopted.
        stands before the first ``core_clk`` flop, and the ``shift`` SDC makes
        both clocks one synchronous group.
      - The scan shift simulation, ``make stt_part-scan-sim`` and ``make
-       anqing_stt-scan-sim``. Hold in ``shift`` at sign-off has not been run.
-       The bench holds scan off.
+       anqing_stt-scan-sim``, on both final netlists, and sign-off's hold in
+       ``shift`` at both levels (runs R15 and T15). The bench holds scan off.
    * - 19
      - The overflow flags were counted in P1, so their copies in P2 and the
        grouper had no load and synthesis removed them. The ECO needs them in

@@ -25,6 +25,10 @@ T01  31af342         anqing_stt  global route              +18.4   0    +13.0  0
 T11  before 4898a9f  anqing_stt  clock tree                -124    \-   -62    \-        \-   \-
 T12  4898a9f         anqing_stt  detailed route            -101.0  \-   +1.9   1         1    \-
 T13  976e9d5         anqing_stt  sign-off (FAIL)           +47.8   0    -27.6  1         1    3,735 um2
+R15  a4ee70e         stt_part    sign-off (PASS)           +97.3   0    +12.0  0         0    9,228 um2
+T14  6aabc86         anqing_stt  sign-off (stopped)        +10.0   0    +9.9   2         1    3,874 um2
+T15  3c28697         anqing_stt  sign-off (FAIL)           +12.7   0    +11.2  2         0    3,707 um2
+F02  3c28697         both        flat timing               -5.8    -38  +11.2  \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -42,3 +46,11 @@ Records:
 - T13, the top's first full sign-off: ``t13_top_signoff.rst``, with an
   excerpt of the report in ``excerpts/``. Its DRC count is the deck's, on 320
   of the die's 1,596 windows.
+- R15, the partition's second sign-off, on the same layout as R14:
+  ``r15_part_signoff.rst``.
+- T14 and T15, the top's hold, drop and routing layers closed, and its
+  sign-off: ``t14_top_signoff.rst`` and ``t15_top_signoff.rst``. From T14 on,
+  overflow is that of the global route inside the detailed-routing stage,
+  which detailed routing cleared, and the top's slack is sign-off's.
+- F02, flat timing of the routed top of T15 with its eight partitions:
+  ``f02_flat_timing.rst``.

@@ -1,4 +1,20 @@
 name,figure,value
+anqing_stt,bench_group_rate_pct,100
+anqing_stt,bench_hit_latency_cycles,6
+anqing_stt,bench_walk_rate_pct,100
+anqing_stt,cell_area_um2,3666.11
+anqing_stt,core_area_um2,154310
+anqing_stt,die_area_um2,155686
+anqing_stt,excepted_endpoints,164
+anqing_stt,exceptions,9
+anqing_stt,hold_slack_ns,0.011237
+anqing_stt,max_delays_ns,1
+anqing_stt,period_ns,1
+anqing_stt,power_mw,347.406
+anqing_stt,setup_slack_ns,0.012681
+anqing_stt,synth_cells,14373
+anqing_stt,timed_endpoints,37468
+anqing_stt,wire_length_um,269536
 stt_part,bench_group_rate_pct,100
 stt_part,bench_hit_latency_cycles,6
 stt_part,bench_walk_rate_pct,100
