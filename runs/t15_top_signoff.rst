@@ -13,8 +13,8 @@ off in full with ``--record`` at commit ``8e252d1``, whose bench is that of
 
 The verdict is SIGNOFF FAIL, with 28 checks passing and one item failing.
 The DRC that stopped T14 passes, and the constraint audit, which had timed
-out in T13, finished in 117 minutes and passed exceptions, clocks and
-constrained. The sdc check failed on one item: in func the scan outputs had
+out in T13, finished 117 minutes into the run and passed exceptions, clocks
+and constrained. The sdc check failed on one item: in func the scan outputs had
 an output delay of 0 ps against the mean clock arrival, and the check wants a
 maximum above 0 for a port timed against it. A maximum of 50 ps fits within
 the 171 ps by which the worst output path at SS still meets its budget, but a
