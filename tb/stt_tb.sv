@@ -6,7 +6,6 @@ module stt_tb;
   import stt_tb_pkg::*;
 
   localparam int RESET_GRACE = 8;
-  localparam int COLUMNS = 4;
   localparam int SWEEP_CYCLES = 256;
 
   // clocks and resets

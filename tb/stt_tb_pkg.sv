@@ -3,6 +3,7 @@
 package stt_tb_pkg;
 
   localparam int PARTS = 8;
+  localparam int COLUMNS = 4;
   localparam int LANES = 16;
   localparam int DESCS = 16;
 
