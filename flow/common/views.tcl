@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
-run_hook timing_view
+run_hook plain_timing
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/${top}_$corner.lib
 puts "flow: wrote $build_dir/${top}_$corner.lib"
