@@ -12,7 +12,7 @@ import sys
 import time
 from pathlib import Path
 
-from scan_sim import CheckError, rename_block
+from scan_sim import CheckError, check_block
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast", "typical")
@@ -249,10 +249,10 @@ def main():
         rows = read_budget(arguments.budget)
         say(f"budget table {arguments.budget}: {len(rows)} rows")
 
-        # Partition netlist beside the top's, with its inner modules renamed
+        # Partition netlist beside the top's, whose module names must differ
         arguments.out.mkdir(parents=True, exist_ok=True)
-        inputs["part_netlist"] = rename_block(inputs["part_netlist"], arguments.out, inputs["top_netlist"])
-        say(f"partition netlist renamed into {inputs['part_netlist']}")
+        check_block(inputs["part_netlist"], inputs["top_netlist"])
+        say(f"partition netlist {inputs['part_netlist']} loads beside the top's")
         (arguments.out / "budget.txt").write_text(
             "".join(f"{row['pattern']} {row['direction']} {row['share']}\n" for row in rows))
 

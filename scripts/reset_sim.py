@@ -12,7 +12,7 @@ import sys
 import threading
 from pathlib import Path
 
-from scan_sim import CheckError, rename_block, write_cell_models
+from scan_sim import CheckError, check_block, write_cell_models
 
 TIME_LIMIT = 600
 
@@ -78,7 +78,7 @@ def main():
             names.update(re.findall(r"\b\w+_ASAP7_75t_\w+\b", netlist.read_text()))
         try:
             cells = [str(path) for path in write_cell_models(arguments.cells, names, arguments.out)[0]]
-            blocks = [rename_block(block, arguments.out, arguments.netlist[0]) for block in arguments.netlist[1:]]
+            blocks = [check_block(block, arguments.netlist[0]) for block in arguments.netlist[1:]]
         except CheckError as error:
             fail(str(error))
         sources += [str(netlist) for netlist in arguments.netlist[:1] + blocks]

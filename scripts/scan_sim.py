@@ -227,28 +227,17 @@ def resolve(modules, top, name):
 # The top's netlist can define a module of the same name with other ports (a clock gate, say),
 # so every module below the block's own top takes the block's name as a prefix.
 
-def rename_block(path, folder, main):
+def check_block(path, main):
     for netlist in (path, main):
         if not netlist.is_file():
             raise CheckError(f"missing netlist {netlist}")
-    text = path.read_text()
-    main_text = main.read_text()
-    defined = [match.group(1) for match in re.finditer(r"^module\s+\\?(\S+)", text, re.M)]
-    main_defined = {match.group(1) for match in re.finditer(r"^module\s+\\?(\S+)", main_text, re.M)}
-    main_used = {match.group(1) for match in re.finditer(r"^\s*\\?(\S+)\s+\S", main_text, re.M)}
-    tops = [name for name in defined if name in main_used and name not in main_defined]
-    if not tops:
-        raise CheckError(f"{main} instantiates no module of {path}")
-    renamed = set(defined) - set(tops)
-    lines = []
-    for line in text.splitlines():
-        match = re.match(r"^(\s*(?:module\s+)?)(\\?)(\S+)(\s.*)?$", line)
-        if match and match.group(3) in renamed:
-            line = f"{match.group(1)}{match.group(2)}{tops[0]}__{match.group(3)}{match.group(4) or ''}"
-        lines.append(line)
-    target = folder / f"{tops[0]}_block.v"
-    target.write_text("\n".join(lines) + "\n")
-    return target
+    defined = set(re.findall(r"^module\s+\\?(\S+?)\s*\(", path.read_text(), re.M))
+    main_defined = set(re.findall(r"^module\s+\\?(\S+?)\s*\(", main.read_text(), re.M))
+    clashes = sorted(defined & main_defined)
+    if clashes:
+        raise CheckError(f"{path} and {main} both define {', '.join(clashes[:5])}"
+                         f"{' and more' if len(clashes) > 5 else ''}")
+    return path
 
 
 # Cell models for every threshold voltage that the netlist uses
@@ -426,7 +415,7 @@ def main():
     chains = read_chains(chain_file)
     say(f"{arguments.level}: netlist {netlist}")
     arguments.out.mkdir(parents=True, exist_ok=True)
-    arguments.more = [rename_block(block, arguments.out, netlist) for block in arguments.more]
+    arguments.more = [check_block(block, netlist) for block in arguments.more]
     modules = read_netlists([netlist] + arguments.more)
     if top not in modules:
         raise CheckError(f"module {top} is not in {netlist}")

@@ -38,9 +38,9 @@ set row_min_width 5.0
 set tap_distance 25
 
 # Placement regions: modules at the west end, and each column's stages
-set west_modules {stt_walker* stt_pwt* stt_walk_arb* stt_axi_master* stt_ahb_slave*
-                  stt_regs* stt_desc_table* stt_bridge_core* stt_bridge_fab* stt_reset_*}
-set column_modules {stt_column_arb* stt_spine_stage*}
+set west_modules {anqing_stt_walker* anqing_stt_pwt* anqing_stt_walk_arb* anqing_stt_axi_master* anqing_stt_ahb_slave*
+                  anqing_stt_regs* anqing_stt_desc_table* anqing_stt_bridge_core* anqing_stt_bridge_fab* anqing_stt_reset_*}
+set column_modules {anqing_stt_column_arb* anqing_stt_spine_stage*}
 set spine_blockage_density 20
 
 # Scan

@@ -24,7 +24,7 @@ set spine_ports {walk_* ctl_* stat_* scan_* core_clk core_rst_n}
 set spine_span 0.6
 set pin_layers {M3 M5}
 set pin_spacing 7
-set fence_module stt_grouper*
+set fence_module stt_part_grouper*
 set fence_utilization 0.55
 set fence_aspect 2.0
 set tap_distance 25
