@@ -48,6 +48,8 @@ read_sdc -read_dir /opt/signoff $flow_sdc
 synthesize -effort medium -stages $out_dir/synth_stages
 puts "synth: writing $out_dir/synth.v"
 write_netlist $out_dir/synth.v
+source flow/common/module_names.tcl
+name_level_modules $out_dir/synth.v $top
 write_register_record $out_dir/reports/synth_registers.txt
 
 # Report cells by module, area and timing
