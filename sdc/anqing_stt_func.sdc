@@ -27,8 +27,9 @@ source sdc/anqing_stt_ports.sdc
 
 # Scan chain ports
 # The tester uses them only in shift. In func a scan output carries the end of
-# a partition's chain, about 850 ps from the clock, so both keep almost no
-# outside share there. Chains 0 and 8 begin with the fab_clk flops, so their
+# a partition's chain, about 850 ps from the clock, so both keep little
+# outside share there. The outputs keep 50 ps, within the 171 ps of slack
+# that the chain ends had at SS with none (run T15). Chains 0 and 8 begin with the fab_clk flops, so their
 # scan inputs count against fab_clk, the clock that first captures them.
 set scan_fab_inputs [get_ports {scan_in[0] scan_in[8]}]
 set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
@@ -37,5 +38,5 @@ set_input_delay {*}$core_outside -max 100 $scan_core_inputs
 set_input_delay {*}$core_outside -min 0 $scan_core_inputs
 set_input_delay {*}$fab_outside -max 100 $scan_fab_inputs
 set_input_delay {*}$fab_outside -min 0 $scan_fab_inputs
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 50 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

@@ -6,14 +6,16 @@ set core_period [get_property [get_clocks core_clk] period]
 
 # Port budget table
 # Each row gives the share of the period, in percent, that a path through
-# these ports may spend inside the partition. The lane ports face the SM,
-# which abuts the partition, and the spine ports face the top's spine
-# stages, which keep the rest for their wiring. Flat timing checks the split.
+# these ports may spend inside the partition. The spine ports face the top's
+# spine stages, which keep the rest for their wiring. The lane ports face the
+# SM's 400 ps, and a lane input also crosses the top's port buffer and strip,
+# which flat timing measured at 68 ps, so lane inputs keep 49% outside and
+# lane outputs 42%, each with 20 ps of margin. Flat timing checks the split.
 set port_budget {
-    req_*        input  60
-    req_*        output 60
-    grp_*        input  60
-    grp_*        output 60
+    req_*        input  51
+    req_*        output 58
+    grp_*        input  51
+    grp_*        output 58
     walk_req_*   output 60
     walk_req_*   input  60
     walk_done_*  input  60

@@ -17,6 +17,24 @@ output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Lane ports: the SM's 400 ps plus the top's port buffer, strip and clock
+# offset, with margin, as the budget table of the constraints gives them
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

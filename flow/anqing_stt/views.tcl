@@ -29,13 +29,12 @@ foreach macro $macro_masters {
 }
 read_db $::env(PART_DB)
 
-# Read the partition's constraints without pin drivers and derates
+# Read the partition's constraints without pin drivers
 # A driving cell on the clock port would be counted into every arc of the
-# view, and the top derates the view's arcs itself.
+# view. The derates stay, because the top derates no setup or hold arc of a
+# view, so that paths into the partition would read short there.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-rename set_timing_derate {}
-proc set_timing_derate {args} {}
 read_sdc $flow_sdc
 source $rc_script
 

@@ -9,13 +9,12 @@ puts "flow: $top timing view at the $corner corner"
 read_corner_libraries [list $corner]
 read_db $build_dir/final.odb
 
-# Read the constraints without pin drivers and derates
+# Read the constraints without pin drivers
 # A driving cell on the clock port would be counted into every arc of the
-# view, and the level above derates the view's arcs itself.
+# view. The derates stay, because the level above derates no setup or hold
+# arc of a view, so that paths into the block would read short there.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-rename set_timing_derate {}
-proc set_timing_derate {args} {}
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
