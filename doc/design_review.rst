@@ -272,3 +272,171 @@ adopted.
        bus's ``HRESETn``, so master and slave leave reset on the same edge.
      - ``test=reset_fab``: a read and a write, each in the first cycle after
        ``ahb_hresetn`` rises.
+
+Faults found in the built design
+--------------------------------
+
+These faults lay in the plan or in the first build, and were found by flat
+timing, by the sign-off runs or by reading the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The partition's lane inputs gave the SM its 400 ps and the top nothing,
+       but at the top a lane input also crosses the port buffer, the strip and
+       the offset between the two levels' clock arrivals, 67.8 ps in all.
+       ``sm2_grp_ready`` missed setup by 5.8 ps in flat timing (run F02), while
+       both levels' own sign-off passed.
+     - High
+     - The partition's lane inputs take 490 ps outside and its lane outputs
+       420 ps, each the SM's 400 ps plus the top's measured part and about
+       20 ps of margin (section Port budgets of the specification).
+     - Flat timing of the rebuilt layouts (run F03) and the partition's
+       sign-off against the new budget (run R16).
+   * - 23
+     - The partition's timing views were written without derates, and the top
+       derates no setup or hold arc of a view, so the top's sign-off read
+       paths into a partition 20 to 26 ps shorter than flat timing did.
+     - Medium
+     - The views are written with the constraints' derates. Clock-to-output
+       arcs are then derated twice at the top, which is pessimistic by up to
+       5% of the arc.
+     - The side-by-side table of the top's sign-off and flat timing in run
+       F03.
+   * - 24
+     - The plan counted on spare gates and two spare flops in the grouper's
+       fence, but no flow script placed any, so the ECO had no room of its own.
+       A spare flop would also have served nothing, because 549 of the fence's
+       609 flops are clocked by ``hold_clk``, which ticks only at a load.
+     - High
+     - The ECO as designed needs no flop. It takes the fence's free room, which
+       is measured on the routed base, and the ungated ``core_clk`` leaves
+       beside the loop are named for a later change (section ECO of the
+       specification).
+     - The ECO stage on the routed partition and its sign-off (run E01).
+   * - 25
+     - Both levels' netlists defined ``stt_clock_gate`` and its variants with
+       different ports, so the top's netlist and the partition's could not be
+       loaded together without renaming them by script.
+     - Medium
+     - Synthesis gives every module of a level but its top the level's name
+       (``stt_part_grouper``, ``anqing_stt_walker``).
+     - Flat timing (run F03) and the hand-off views' read-back, which load both
+       netlists unchanged.
+
+Review of the ECO plan
+----------------------
+
+The ECO changes the grouping loop's inputs, so its plan (section ECO of the
+specification) was reviewed before the patch was written, against the
+customer's requirements only. Rows E1 to E5 were found by reading the
+specification, RTL and flow of the base. Rows E6 to E9 came from the review,
+and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A change confined to the loop misses the first group of a request,
+       which is taken from P2's row as the request loads. Mask 0x0003, lane 0
+       at x = 0x0105 (overflows, truncated key 0x000005), lane 1 at
+       x = 0x0005: the first group is {0, 1} and is looked up, where the ECO
+       gives {0} with frame zero, then {1}. Two overflowing lanes with
+       different truncated keys come out as two looked-up groups.
+     - High
+     - The rule is applied once, where the grouper reads P2's matrix, so the
+       load leg and the held copy both read it and the loop is unchanged. A
+       group skips when its descriptor is invalid or its lead lane overflows.
+     - ECO bench runs with mixed and all-overflow requests against the ECO
+       reference model.
+   * - E2
+     - No spare cells exist in the base. A new flop is a new clock sink, which
+       the frozen check's clock tree item fails unless it is excepted, a spare
+       flop on ``hold_clk`` ticks only at a load, and a spare added after
+       stitching has no scan input.
+     - High
+     - The ECO needs no flop: the lead lane's flag is formed from the
+       ``lead`` and ``held_overflow`` registers that the base has. The new
+       gates take free room in the grouper's fence.
+     - The frozen check of the ECO partition's sign-off (run E01), with no
+       exception, and the scan shift simulation of the ECO netlist.
+   * - E3
+     - The overflow flags are formed for all 16 lanes whatever ``req_mask``
+       says. Mask 0x0001, lane 0 at x = 0x0200, inactive lane 15 at
+       x = 0xFFFF: a rule built from the raw flags gives ``grp_mask`` 0x8001.
+     - Medium
+     - The second term of the rule takes each lane's flag ANDed with its mask
+       bit, and the first term inherits the mask from P2's match bits.
+     - ECO bench run with overflowing coordinates on inactive lanes.
+   * - E4
+     - The bench's scoreboard, its random traffic (about 3% overflowing lanes)
+       and the model's expected groups follow the base rule, so the ECO
+       revision would fail the traffic, overflow and model runs, and with them
+       ``bench`` and ``gatesim`` at both ECO levels.
+     - Medium
+     - The reference model and the generator take the revision, the ECO's
+       expected groups stand in their own data file, and the ECO's bench
+       change is a patch that the build applies to a copy of the bench, named
+       in the ECO design files that both ECO configurations read.
+     - ``bench`` and ``gatesim`` of both ECO configurations, and the base's
+       bench unchanged.
+   * - E5
+     - The top's netlist is frozen, so a top miss that needs a new top
+       netlist cannot close in the ECO revision, and a rebuilt base renames
+       nets that an ECO script names directly.
+     - Medium
+     - The base is closed at both levels, flat timing included, before the
+       ECO starts from it, and the ECO script finds its cells and nets by
+       query.
+     - Sign-off of both revisions from one build, and the ECO stage run on a
+       base synthesized again.
+   * - E6
+     - The ECO's new gates sit on the load leg and the skip path, which had
+       no slack figure or reserve of their own. The load leg gains one gate
+       level on the match bits and two on the flags and the mask, and every
+       mask bit about 16 loads. The skip path gains about four levels.
+     - Medium
+     - Both paths are timed on the routed base and after the ECO, and each
+       must keep a non-negative slack at the slow corner. Should the load leg
+       fall short, the rule can move ahead of P2's match register.
+     - The ECO stage's timing report and the ECO partition's sign-off (run
+       E01).
+   * - E7
+     - The plan made the loop's 150 ps an ECO target, although the ECO adds
+       nothing to the loop, and the loop had not been timed after routing.
+       A shortfall of the base would then fail the ECO.
+     - Medium
+     - The 150 ps is the base's target, checked after routing by the flow's
+       loop report. The ECO reports the loop's slack beside it.
+     - The loop report of the routed base and of the ECO stage.
+   * - E8
+     - A routed block has filler cells in its free sites. A script that takes
+       every filler out and fills again adds hundreds of cells to the count
+       of cells added and moved, against a limit of 300.
+     - Low
+     - The ECO takes out only the fillers under its new cells and fills only
+       those gaps again, and every other cell stays locked.
+     - The frozen check's figures in run E01.
+   * - E9
+     - The plan was silent on the grouping of an invalid descriptor's
+       overflowing lanes, on what a skip group does at the lookup, on whether
+       ``lead`` is one-hot and on whether P2's match bits are masked.
+     - Low
+     - Section ECO states each: an invalid descriptor's lanes group by the
+       ECO rule and every group skips, a skip group reads no macro but waits
+       for credit and ``lookup_stall`` like any group, ``lead`` is one-hot,
+       and P2's match bits carry both lanes' mask bits.
+     - ECO bench run with an invalid descriptor and overflowing lanes.

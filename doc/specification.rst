@@ -1048,11 +1048,21 @@ uncertainty.
      - Mode
      - Outside
      - Inside
-   * - ``req_*``, ``grp_*``, ``smN_req_*``, ``smN_grp_*``
+   * - ``smN_req_*``, ``smN_grp_*`` (top)
      - ``core_clk``
      - ``func``
      - 400 ps
      - 570 ps
+   * - ``req_*``, ``grp_*`` inputs (partition)
+     - ``core_clk``
+     - ``func``
+     - 490 ps
+     - 480 ps
+   * - ``req_*``, ``grp_*`` outputs (partition)
+     - ``core_clk``
+     - ``func``
+     - 420 ps
+     - 550 ps
    * - ``axi_*``
      - ``core_clk``
      - ``func``
@@ -1069,10 +1079,17 @@ uncertainty.
      - 4.0 ns
      - 5.93 to 5.97 ns
 
-The lane budgets also apply to the partition, because the SM abuts the
-block at the partition. At the top a lane path also passes the strip buffer and
-2 um of wire, so the partition's lane paths must keep about 20 ps of slack for
-them (estimate).
+The SM abuts the block at the partition, so the SM's 400 ps applies at the
+partition's lane pins too, and the top's own part of a lane path comes on top
+of it. That part is the top's port buffer, the strip's wire and the offset
+between the top's and the partition's mean clock arrivals. Flat timing of the
+first routed top (run F02) measured it at 67.5 ps on ``req_*`` inputs and
+67.8 ps on ``grp_*`` inputs, while on outputs it was below zero (the outside
+part was 386.7 ps at most). The partition's lane inputs therefore take
+400 + 68 + 22 = 490 ps outside, and its lane outputs 400 + 0 + 20 = 420 ps,
+which leaves about 20 ps for a top that is built again to place its strip
+differently. The locked 400 ps is a floor on the outside share, so the
+larger shares meet it.
 
 The raw resets are asynchronous and go only to their reset synchronizers. Like
 the bridge's crossings, they are bounded by a maximum delay instead of a
@@ -1100,8 +1117,7 @@ ECO
 
 The ECO is a functional change taken after netlist freeze (the customer's
 requirements, section ECO, after netlist freeze). The customer has not approved
-the out-of-range rule for its API, so both revisions ship. Nothing of the ECO
-has been built yet.
+the out-of-range rule for its API, so both revisions ship.
 
 In the base revision, P1 flags a lane whose tile coordinate does not fit its
 8-bit key field. The flags travel with the lanes through P2 into the grouper.
@@ -1110,30 +1126,126 @@ grouper has just loaded, taken from the grouper's copy of the flags, so
 these registers have a real load and stay in the netlist for the ECO.
 Otherwise an overflow lane is grouped and looked up with its truncated key.
 
-In the ECO revision, overflow lanes match each other whatever their keys, and
-match no other lane. Their group is formed when its lowest lane is the lowest
-remaining lane, takes the skip path and returns frame zero, not resident, with
-no lookup and no walk. It counts as neither hit nor miss. The change is about
-120 gates and one flop per partition inside the grouping loop, about one more
-gate level and a broadcast to 16 lanes, estimated at 65 to 100 ps.
+Rule
+~~~~
+
+In the ECO revision, active overflow lanes match each other whatever their
+keys, and match no other lane. An overflow lane that is not in ``req_mask``
+takes no part, as in the base. The group of overflow lanes is formed when its
+lowest lane is the lowest remaining lane, takes the skip path of an invalid
+descriptor and returns frame zero, not resident, with no lookup and no walk.
+It counts as neither hit nor miss, and ``stat_overflow`` counts as in the base.
+
+A skip group is issued like any other group. It waits for a replay credit and
+for ``lookup_stall`` to fall, keeps its place in the order, and reads no tag or
+data macro (P4's lookup read is gated by the skip flag). A request whose
+descriptor is invalid still skips every group, and its lanes' keys and flags
+are formed from the descriptor entry as it stands, so its grouping follows the
+ECO rule too. ``stat_overflow`` counts the flagged active lanes of every
+request, whatever its descriptor.
+
+For example, with ``req_mask`` 0x0003, lane 0 at x = 0x0105 (tile 261, which
+overflows, truncated key 0x000005) and lane 1 at x = 0x0005 (key 0x000005), the
+base revision forms one group {0, 1} and looks up tile 5. The ECO revision
+forms {0}, which returns frame zero, and then {1}, which is looked up. Lanes 0
+and 1 at x = 0x0105 and 0x0206 form one skip group {0, 1} in the ECO revision
+and two looked-up groups in the base.
+
+Design
+~~~~~~
+
+The rule is applied once, where the grouper reads P2's match matrix. For each
+pair of lanes (``l``, ``u``), with the flags ``ov`` and the lane mask ``m`` of
+the request in P2, the grouper uses
+
+.. code-block:: none
+
+   match'(l, u) = match(l, u) & ~ov(l) & ~ov(u)  |  m(l) & ov(l) & m(u) & ov(u)
+
+in place of ``match(l, u)``. The diagonal stays the lane mask. Off the
+diagonal, P2's match bit is already masked by both lanes' mask bits, so the
+first term needs no mask of its own. Both legs read
+the changed matrix: the first group of a request, which is taken from P2's row
+as the request loads, and the held copy (``held_pairs``), from which the loop
+picks every later group. The loop itself (pick the lowest remaining lane,
+select its row, clear the row) is unchanged, and the changed matrix is still
+an equivalence relation on the active lanes, so the loop still gives the
+reference grouping.
+
+A group skips when its request's descriptor is invalid or when its lead lane
+overflows. ``lead`` is one-hot (the lowest lane of the group):
+
+.. code-block:: none
+
+   group_skip = held_skip | OR over lanes (lead & held_overflow)
+
+Both ``lead`` and ``held_overflow`` are registers of the grouper that the base
+already has, so the change needs no new flop, no new clock sink and no new
+scan cell. The estimate of one flop in the customer's requirements is not
+needed by this design.
+
+The change is about 165 cells per partition: 16 gates for the active overflow
+lanes, 16 inverters, 120 AND-OR gates (one for each pair) and about a dozen
+gates for the skip. All of them sit in the grouper, inside its fence.
+
+Three paths change, and each is timed on the routed base and after the ECO:
+
+* The load leg (P2's matrix, flags and mask to ``held_pairs``, ``remaining``,
+  ``lead`` and ``members``) gains one gate level on the match bits and two on
+  the flags and the mask, and every mask bit gains about 16 loads.
+* The skip path (``lead`` and ``held_overflow`` to P4's skip register) gains
+  about four gate levels behind registers that drive little else.
+* The loop from ``remaining`` through ``held_pairs`` back to ``remaining``
+  gains nothing.
+
+The ECO's own targets are therefore a non-negative setup slack at the slow
+corner on the load leg and the skip path, and the loop's slack reported beside
+the 150 ps of section Grouping loop, which the base must meet. Should the load
+leg fall short, the rule can move ahead of P2's match register, where the flags
+and the mask arrive a cycle earlier, at the cost of the same cells outside the
+fence.
+
+Room for the change
+~~~~~~~~~~~~~~~~~~~
+
+The grouper's fence is sized at 55% utilization, and the change needs about
+20 um2, so the ECO uses free room in the fence and no spare cells. The ECO
+takes out only the filler cells under the sites that its new cells take, and
+fills what is left of those gaps again, so that the count of cells added and
+moved stays near the count of new logic cells. The free
+area of the fence is measured on the routed base. No spare flop is kept,
+because the change needs none. For a later change that needs one, the
+ungated ``core_clk`` leaves that clock the grouper's ``remaining``, ``lead``
+and ``members`` registers are named in the integration notes with their sink
+counts. The partition's pins and their timing arcs keep their meaning, and
+the ECO revision's timing views are written again from its routed database.
+
+Frozen items
+~~~~~~~~~~~~
 
 These are frozen for the ECO:
 
 * the floorplans, the macros and their placement, and the clock tree,
-* the top's netlist,
+* the partition's pins and outline,
+* the top's netlist, placement and clock tree,
 * the RTL and scripts of the base revision, so that the build still produces
   its database.
 
-At most 300 cells may be added or moved in each partition, and a new flop joins
-an existing clock leaf and scan chain. To make room, each partition holds spare
-gates and two spare flops inside the grouper's fence and beside the lookup
-control, placed after global placement. The base loop keeps 150 ps of setup
-slack at the slow corner after routing.
+At most 300 cells may be added or moved in each partition, and a new flop
+must join an existing clock leaf and scan chain.
 
-The ECO is a script on the base revision's routed database. Its RTL and test
-change is a patch that the build applies to a copy of the RTL. Its sign-off
-configurations carry the same limits, a table of the frozen items and their own
-targets.
+Build
+~~~~~
+
+The RTL and test change is a patch that the build applies to a copy of the
+RTL, the bench, the reference model and the test data. The ECO is a script on
+the base revision's routed partition database. It finds the grouper's cells
+and nets by query, adds the cells above inside the fence, legalizes them with
+every other cell locked, and routes only the changed nets again. The top's ECO
+revision keeps the base top's database and reads the ECO partition's views and
+layout. Both ECO sign-off configurations carry the same limits, a table of the
+frozen items and their own targets: cells added plus cells moved, and the
+grouping loop's setup slack against the 150 ps of section Grouping loop.
 
 Verification
 ------------
