@@ -15,9 +15,11 @@ all: ci
 -include scripts/flat.mk
 
 # check the RTL and bench against the locked limits, at both levels
+# The partition's mutants take as long as the top's, so they run in the
+# full sign-off only.
 bench:
-	signoff run signoff/anqing_stt.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
-	signoff run signoff/stt_part.toml --only lock,design,bench --out $(BUILD)/signoff/bench-part
+	signoff run signoff/anqing_stt.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/stt_part.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench-part
 
 mutants:
 	signoff run signoff/anqing_stt.toml --only mutants --out $(BUILD)/signoff/mutants
