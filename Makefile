@@ -11,6 +11,7 @@ all: ci
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/anqing_stt.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 
@@ -40,5 +41,7 @@ ci:
 signoff:
 	$(MAKE) stt_part-signoff
 	$(MAKE) anqing_stt-signoff
+	$(MAKE) stt_part-eco-signoff
+	$(MAKE) anqing_stt-eco-signoff
 	$(MAKE) checks
 	$(MAKE) flat-timing
