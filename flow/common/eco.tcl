@@ -123,29 +123,18 @@ proc place_new_cells {cells} {
     }
 }
 
-# Legalize the new cells with every other cell locked
-proc legalize_new_cells {cells} {
-    set block [ord::get_db_block]
-    set new [dict create]
-    foreach inst $cells { dict set new $inst 1 }
-    set statuses {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $new $inst]} continue
-        lappend statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach {inst status} $statuses {
-        $inst setPlacementStatus $status
-    }
-}
-
 # Place, legalize and route an edit of the netlist
-# Only the new cells move, and only nets whose pins changed lose their wires
-# and are routed again. Returns the new cells.
+# Every cell of the layout stays locked through the edit and the
+# legalization, so that only new cells move, and only nets whose pins changed
+# lose their wires and are routed again. Returns the new cells.
 proc route_edit {script} {
     global block
     lassign [layout_state] places pins
+    set statuses {}
+    foreach inst [$block getInsts] {
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
     global_route -start_incremental
     uplevel #0 $script
     set cells {}
@@ -156,7 +145,10 @@ proc route_edit {script} {
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend unplaced $inst }
     }
     place_new_cells $unplaced
-    legalize_new_cells $cells
+    detailed_placement
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
     set nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
