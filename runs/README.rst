@@ -29,6 +29,7 @@ R15  a4ee70e         stt_part    sign-off (PASS)           +97.3   0    +12.0  0
 T14  6aabc86         anqing_stt  sign-off (stopped)        +10.0   0    +9.9   2         1    3,874 um2
 T15  3c28697         anqing_stt  sign-off (FAIL)           +12.7   0    +11.2  2         0    3,707 um2
 F02  3c28697         both        flat timing               -5.8    -38  +11.2  \-        \-   \-
+E01  19bf80c         stt_part    ECO, routed               +92.6   0    +12.0  \-        0    9,247 um2
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -54,3 +55,7 @@ Records:
   which detailed routing cleared, and the top's slack is sign-off's.
 - F02, flat timing of the routed top of T15 with its eight partitions:
   ``f02_flat_timing.rst``.
+- E01, the partition's ECO on the routed partition of R14, with the ECO top
+  streamed from it: ``e01_part_eco.rst``. Its slack is the layout tool's
+  plain timing of the extracted wires, not sign-off's, and its DRC count is
+  the router's own check.
