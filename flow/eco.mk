@@ -1,9 +1,5 @@
 # ECO revision rules
 
-# The ECO stage starts from the base's final partition, and the ECO top is the
-# base's final top with the ECO partition's layout merged into its stream.
-# To run it on a base built earlier without building that base again, name
-# the base's databases to make as old: make -o build/stt_part/final.odb ...
 ECO_THREADS := 4
 ECO_BUILD = $(BUILD)/stt_part-eco
 ECO_TOP_BUILD = $(BUILD)/anqing_stt-eco
@@ -11,6 +7,8 @@ ECO_ENV = FLOW_LEVEL=stt_part FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS
 	FLOW_HOOKS=$(PNR_HOOKS)
 
 # ECO stage of the partition, on its base's final layout
+# A base built earlier is kept as it is when make is told that its databases
+# are old (make -o build/stt_part/final.odb -o build/stt_part/stt_part.lef).
 $(ECO_BUILD)/final.stamp: $(BUILD)/stt_part/final.odb $(BUILD)/stt_part/final.spef $(BUILD)/stt_part/scan_chains.txt \
 		flow/common/eco.tcl flow/stt_part/eco.tcl flow/stt_part/setup.tcl $(FLOW_COMMON) $(call level_sdc,stt_part) FORCE
 	$(call write_stamp,eco $(ECO_THREADS))

@@ -29,8 +29,10 @@ is **not signed off**; `signoff/pending` lists each open item.
 
 The RTL is frozen at commit `a4ee70e`: no RTL file has changed since, and the
 layouts of both levels are built from it. Later commits change the bench, the
-flow's settings, the constraints and the documents. The ECO revision has not
-been started.
+flow's settings, the constraints and the documents. The ECO revision's
+partition and top are built from the base's routed layouts (run E01): 163
+cells added in the grouper's fence, none moved, the netlist proven equal to the
+changed RTL. It has not been signed off.
 
 ## Targets
 
@@ -44,6 +46,8 @@ been started.
 | Partition setup slack at SS, signed off | 0 or more | +97.3 ps | `a4ee70e`, R15 |
 | Partition hold slack, signed off | 0 or more | +12.0 ps (FF) | `a4ee70e`, R15 |
 | Grouping loop slack at SS after routing | 150 ps | +308 ps | `af1e99b`, R14 (own timing session on sign-off's parasitics) |
+| Grouping loop slack at SS after the ECO | 150 ps | +283.8 ps (layout tool's plain timing) | `19bf80c`, E01 |
+| Cells added or moved by the ECO | at most 300 | 163 added, none moved | `19bf80c`, E01 |
 | Top setup slack at SS, signed off | 0 or more | +12.7 ps | `3c28697`, T15 |
 | Top hold slack, signed off | 0 or more | +11.2 ps | `3c28697`, T15 |
 | Flat timing across the hierarchy | 0 or more, spine budgets met | -5.8 ps setup at SS in func (miss), hold +11.2 ps, every budget met | `3c28697`, F02 |
