@@ -102,15 +102,11 @@ with no routing violation. That run was not kept.
 Equivalence
 -----------
 
-``tools/equiv.sh`` proved the ECO netlist (``final.v``) equal to a copy of the
-RTL with ``stt_grouper.sv`` changed as the specification's section ECO gives,
-with the base synthesis stages as hints. The same netlist against the
-unchanged RTL fails, as it must.
-
-::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0 ...
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)      (against the unchanged RTL)
+The project's equivalence flow (``tools/equiv.sh``) proved the ECO netlist
+(``final.v``) equal to a copy of the RTL with ``stt_grouper.sv`` changed as the
+specification's section ECO gives, with ``scan_en`` held at 0 and the base
+synthesis stages as hints. It passed with exit 0. The same netlist against the
+unchanged RTL fails with exit 1, as it must.
 
 Clock leaves
 ------------
