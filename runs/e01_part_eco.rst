@@ -33,7 +33,9 @@ The stage's own report:
    flow: ECO summary: 163 cells added (0 for hold), 0 moved, 369 nets routed anew, loop 164.1 ps (283.8 plain) against 150, 107 s
 
 Of the 369 nets with new wires, 21 kept their pins and were moved by the
-router. Hold needed no repair. The scan chains trace as the base's, the
+router. The fill came back as the base's outside the rows that the new cells
+took: 240,233 of the base's 241,096 fill cells keep their name, master and
+place in the DEF. Hold needed no repair. The scan chains trace as the base's, the
 routed abstract equals the one that the top was built with, and the ECO top's
 chains equal the base top's.
 
