@@ -181,6 +181,23 @@ def match_rows(keys, overflow, mask, eco=False):
     return rows
 
 
+def eco_rows(rows, overflow, mask):
+    """The ECO matrix as the grouper makes it from P2's base matrix, pair by pair."""
+    active = overflow & mask
+    revised = []
+    for row in range(LANES):
+        bits = rows[row] & 1 << row
+        for column in range(LANES):
+            if column == row:
+                continue
+            base = rows[row] >> column & 1 and not (overflow >> row & 1) and not (overflow >> column & 1)
+            both = active >> row & 1 and active >> column & 1
+            if base or both:
+                bits |= 1 << column
+        revised.append(bits)
+    return revised
+
+
 def group_masks_from_rows(rows, mask):
     groups = []
     remaining = mask
@@ -698,7 +715,9 @@ def build_parser():
     table.add_argument(
         "--error-page", action="append", default=[], type=lambda text: int(text, 0), help="page whose reads answer SLVERR"
     )
-    table.add_argument("--eco", action="store_true", help="overflow lanes group together and return frame zero")
+    table.add_argument(
+        "--eco", action="store_true", help="ECO revision: active overflow lanes group together and return frame zero"
+    )
 
     groups = commands.add_parser("groups", parents=[table], help="write the expected groups of a request file")
     groups.add_argument("requests")

@@ -112,6 +112,108 @@ class Grouping(unittest.TestCase):
                 )
 
 
+class EcoRevision(unittest.TestCase):
+    def setUp(self):
+        self.flat = [model.Descriptor(True, 0, 0, 0, model.region_base(index)) for index in range(model.DESCRIPTORS)]
+
+    def translate(self, request, eco=True, read=None):
+        return model.Translator(self.flat, read, eco=eco).translate(request)
+
+    def test_overflow_lane_beside_its_truncated_key(self):
+        report("ECO: mask 0x0003, x = 0x0105 and 0x0005, gives a skip group and a looked-up group")
+        request = make_request([(0x0105, 0, 0), (0x0005, 0, 0)], mask=0x0003, desc=1)
+        base = self.translate(request, eco=False).groups
+        eco = self.translate(request).groups
+        self.assertEqual([(g.mask, g.key, g.outcome) for g in base], [(0x3, 0x05, "valid")])
+        self.assertEqual([(g.mask, g.outcome) for g in eco], [(0x1, "overflow"), (0x2, "valid")])
+        self.assertEqual((eco[0].frame, eco[0].resident), (0, False))
+        self.assertEqual((eco[1].frame, eco[1].resident), (base[0].frame, base[0].resident))
+
+    def test_overflow_lanes_of_different_keys_form_one_group(self):
+        report("ECO: x = 0x0105 and 0x0206 form one skip group, two looked-up groups in the base")
+        request = make_request([(0x0105, 0, 0), (0x0206, 0, 0)], mask=0x0003, desc=1)
+        self.assertEqual([g.mask for g in self.translate(request, eco=False).groups], [0x1, 0x2])
+        eco = self.translate(request).groups
+        self.assertEqual([(g.mask, g.frame, g.resident, g.outcome) for g in eco], [(0x3, 0, False, "overflow")])
+
+    def test_inactive_overflow_lane_takes_no_part(self):
+        report("ECO: an overflow lane outside the mask joins no group")
+        lanes = [(0x0200, 0, 0)] + [(0, 0, 0)] * 14 + [(0xFFFF, 0, 0)]
+        translation = self.translate(make_request(lanes, mask=0x0001, desc=1))
+        self.assertEqual([g.mask for g in translation.groups], [0x0001])
+        self.assertEqual(translation.overflow_count, 1)
+
+    def test_all_lanes_overflow_without_a_read(self):
+        report("ECO: sixteen overflow lanes form one group, which reads nothing from L2")
+        reads = []
+        default = model.DefaultL2()
+
+        def read(address):
+            reads.append(address)
+            return default(address)
+
+        request = make_request([(0x0100 + 0x0F0F * lane, lane, 0) for lane in range(16)], desc=1)
+        translation = self.translate(request, read=read)
+        self.assertEqual([(g.mask, g.outcome) for g in translation.groups], [(0xFFFF, "overflow")])
+        self.assertEqual((translation.overflow_count, reads), (16, []))
+        self.assertEqual(len(self.translate(request, eco=False, read=read).groups), 16)
+        self.assertGreater(len(reads), 0)
+
+    def test_invalid_descriptor_groups_overflow_lanes_together(self):
+        report("ECO: an invalid descriptor's overflow lanes group together, by its shifts")
+        descriptors = list(self.flat)
+        descriptors[15] = model.Descriptor(False, 2, 2, 0)
+        lanes = [(0, 0, 0), (0x0400, 0, 0), (0x0004, 0, 0), (0x0404, 0, 0)]
+        request = make_request(lanes, mask=0xF, desc=15)
+        for eco, masks in ((False, [0x3, 0xC]), (True, [0x1, 0xA, 0x4])):
+            translation = model.Translator(descriptors, eco=eco).translate(request)
+            self.assertEqual([g.mask for g in translation.groups], masks)
+            self.assertTrue(all((g.frame, g.resident, g.outcome) == (0, False, "descriptor_invalid") for g in translation.groups))
+            self.assertEqual(translation.overflow_count, 2)
+
+    def test_overflow_count_is_the_same_in_both_revisions(self):
+        report("ECO: the overflow count does not depend on the revision (500 requests)")
+        generator = random.Random(11)
+        for _ in range(500):
+            lanes = [(generator.choice((5, 0x0105, 0xFFFF)), generator.choice((0, 0x0100)), 0) for _ in range(16)]
+            request = make_request(lanes, mask=generator.randrange(0x10000), desc=1)
+            self.assertEqual(self.translate(request).overflow_count, self.translate(request, eco=False).overflow_count)
+
+    def test_design_matrix_gives_the_rule(self):
+        report("ECO: the grouper's pair formula on P2's matrix gives the rule's matrix and groups (2,000 requests)")
+        generator = random.Random(5)
+        descriptor = model.Descriptor(True, 2, 2, 0, 0x100)
+        for _ in range(2000):
+            lanes = [(generator.choice((0, 4, 1028, 0x8004)), generator.choice((0, 4, 0x400)), generator.choice((0, 256))) for _ in range(16)]
+            request = make_request(lanes, mask=generator.randrange(0x10000))
+            keys, overflow = model.form_keys(descriptor, request)
+            base = model.match_rows(keys, overflow, request.mask)
+            revised = model.eco_rows(base, overflow, request.mask)
+            self.assertEqual(revised, model.match_rows(keys, overflow, request.mask, eco=True))
+            self.assertEqual(model.group_masks_from_rows(revised, request.mask), model.group_masks(keys, overflow, request.mask, True))
+
+            # symmetric, and transitive on the active lanes
+            for row in range(16):
+                for column in range(16):
+                    self.assertEqual(revised[row] >> column & 1, revised[column] >> row & 1)
+                if request.mask >> row & 1:
+                    for column in range(16):
+                        if revised[row] >> column & 1:
+                            self.assertEqual(revised[column] & revised[row], revised[row])
+
+    def test_eco_groups_shift_the_stream(self):
+        report("ECO: a request that splits into two groups delays the next one's load by one edge")
+        first = make_request([(0x0105, 0, 0), (0x0005, 0, 0)], mask=0x0003, desc=1)
+        second = make_request([(0x0005, 0, 0)], mask=0x0001, desc=1, tag=1)
+        timings = {}
+        for eco in (False, True):
+            counts = [len(self.translate(request, eco=eco).groups) for request in (first, second)]
+            timings[eco] = model.schedule(counts)
+        self.assertEqual((timings[False][0].issue, timings[False][1].issue), ([4], [5]))
+        self.assertEqual((timings[True][0].issue, timings[True][1].issue), ([4, 5], [6]))
+        self.assertEqual(timings[True][1].load, timings[False][1].load + 1)
+
+
 class PageTables(unittest.TestCase):
     def test_default_contents(self):
         report("default L2: directory and leaf entries")
@@ -320,6 +422,58 @@ class VectorFiles(unittest.TestCase):
         status, output = run_quietly(["check", gen_cases.REQUESTS_PATH, gen_cases.GROUPS_PATH])
         report(output.strip().splitlines()[-1])
         self.assertEqual(status, 0)
+
+    def test_committed_eco_files_are_current(self):
+        report("vectors: committed ECO files match fresh runs of the generator")
+        seed = self.committed_seed()
+        with tempfile.TemporaryDirectory() as folder:
+            requests = os.path.join(folder, "requests.memh")
+            groups = os.path.join(folder, "groups.memh")
+            cases = os.path.join(folder, "cases.memh")
+            expected = os.path.join(folder, "expected.memh")
+            with contextlib.redirect_stdout(io.StringIO()):
+                gen_cases.main(["--seed", str(seed), "--eco", "--requests", requests, "--groups", groups])
+                gen_cases.main(["--eco", "--directed", "--requests", cases, "--groups", expected])
+            pairs = (
+                (requests, gen_cases.REQUESTS_PATH),
+                (groups, gen_cases.ECO_GROUPS_PATH),
+                (cases, gen_cases.ECO_CASES_REQUESTS_PATH),
+                (expected, gen_cases.ECO_CASES_GROUPS_PATH),
+            )
+            for fresh, committed in pairs:
+                with open(fresh) as first, open(committed) as second:
+                    self.assertEqual(first.read(), second.read(), committed)
+        status, output = run_quietly(["check", "--eco", gen_cases.REQUESTS_PATH, gen_cases.ECO_GROUPS_PATH])
+        report(output.strip().splitlines()[-1])
+        self.assertEqual(status, 0)
+
+        # the two revisions' files differ, so each run checks its own revision
+        status, output = run_quietly(["check", gen_cases.REQUESTS_PATH, gen_cases.ECO_GROUPS_PATH])
+        report(f"ECO groups against the base revision: {output.strip().splitlines()[-1]}")
+        self.assertNotEqual(status, 0)
+
+    def test_eco_files_cover_the_rule(self):
+        report("vectors: the ECO files hold overflow groups, mixed requests and an invalid descriptor")
+        requests = model.read_requests(gen_cases.REQUESTS_PATH)
+        translator = model.Translator(eco=True)
+        outcomes = [group.outcome for request in requests for group in translator.translate(request).groups]
+        self.assertGreaterEqual(outcomes.count("overflow"), 10)
+
+        cases = model.read_requests(gen_cases.ECO_CASES_REQUESTS_PATH)
+        translator = model.Translator(gen_cases.overflow_run_descriptors(), eco=True)
+        translations = [translator.translate(request) for request in cases]
+        kinds = set()
+        for request, item in zip(cases, translations):
+            outcomes = {group.outcome for group in item.groups}
+            if "overflow" in outcomes and "valid" in outcomes:
+                kinds.add("mixed")
+            if [group.mask for group in item.groups] == [0xFFFF] and outcomes == {"overflow"}:
+                kinds.add("all lanes")
+            if request.desc == 15 and item.overflow_count:
+                kinds.add("invalid descriptor")
+            if request.mask == 0x0001 and request.x[15] == 0xFFFF:
+                kinds.add("inactive lane")
+        self.assertEqual(kinds, {"mixed", "all lanes", "invalid descriptor", "inactive lane"})
 
     def test_stream_covers_the_cases(self):
         report("vectors: the stream holds every kind of case")
