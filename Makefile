@@ -14,6 +14,7 @@ all: ci
 -include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include eco/eco.mk
 
 # check the RTL and bench against the locked limits, at both levels
 # The partition's mutants take as long as the top's, so they run in the
