@@ -7,8 +7,8 @@ ECO_PATCHES = eco/overflow_group.patch
 .PHONY: eco-rtl
 
 # Copy the base RTL and bench, then patch the copy
-# A patch that needs fuzz or leaves a reject stops the build, so the copy is
-# never a partly patched mix.
+# A patch that needs fuzz or leaves a reject stops the build and removes the
+# copy, so that no run takes a partly patched mix.
 eco-rtl: $(ECO_PATCHES)
 	@rm -rf $(ECO_BUILD)
 	@mkdir -p $(ECO_BUILD)
@@ -16,6 +16,6 @@ eco-rtl: $(ECO_PATCHES)
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -d $(ECO_BUILD) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
-	  || { echo "eco: $$patch does not apply to the base files"; exit 1; }; \
+	  || { echo "eco: $$patch does not apply to the base files"; rm -rf $(ECO_BUILD); exit 1; }; \
 	done
 	@echo "eco: patched copy in $(ECO_BUILD)"
