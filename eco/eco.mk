@@ -2,7 +2,7 @@
 
 ECO_BUILD = $(BUILD)/eco
 ECO_SOURCES = rtl tb
-ECO_PATCHES = eco/overflow_group.patch
+ECO_PATCHES = eco/overflow_group.patch eco/overflow_bench.patch
 
 .PHONY: eco-rtl
 
