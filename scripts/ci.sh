@@ -24,6 +24,7 @@ step() {
 
 step model-tests make model-test
 step bench make bench
+step eco-bench make eco-bench
 step part-place make stt_part-place
 step part-floorplan-check make stt_part-check-floorplan
 step part-floorplan-check-fault make stt_part-check-floorplan-fault
