@@ -1319,11 +1319,59 @@ These figures come from the workload run with seed 2 on the RTL of commit
 ``072b547``. The activity for power is to come from the workload run, which
 writes no activity file yet.
 
+The ECO revision is checked by the same testbench, patched in a copy that
+``make eco-rtl`` builds in ``build/eco`` together with the patched RTL. In the
+copy the scoreboard groups the active overflow lanes of a request on their
+own, expects frame zero, not resident, for their group and leaves that group
+out of the hit and miss counts, so every run checks the ECO rule in the
+traffic it makes. The ECO design files keep the base's twelve runs, which is
+the most that a bench may have, and the ECO's own cases run inside two of
+them. You run them at both levels with ``make eco-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run (ECO revision)
+     - What the patched bench adds
+   * - ``overflow``
+     - The twelve ECO cases of ``tests/cases/eco_cases_requests.memh``, one at
+       a time in partition 0, against the model's groups, with the change of
+       ``OVERFLOW_COUNT``, ``HIT_COUNT`` plus ``MISS_COUNT`` and
+       ``WALK_COUNT`` for each and no L2 read for a request that has no group
+       to look up. Overflow groups behind a miss whose walk takes 150 cycles,
+       none of which may return before it. Overflow traffic under
+       ``grp_ready`` stalls. A core reset with overflow groups outstanding,
+       and requests with overflow lanes from the first cycle after it.
+   * - ``model``
+     - The model's 200 requests against ``tests/cases/eco_groups.memh``, the
+       ECO revision's groups that the generator writes with ``--eco``.
+   * - ``desc_update``
+     - One uncounted write opens the descriptor sweep, so that every counted
+       write follows a release of the hold. Without it the first write met no
+       request of the old shape with seed 6 in the ECO revision, and with seed
+       16 in the base revision's bench, which is unchanged.
+
+The ECO cases hold the three failing cases of the design review's rows E1
+and E3 (a lane at x = 0x0105 beside one at 0x0005, two overflow lanes of
+different truncated keys, and an inactive overflow lane at x = 0xFFFF),
+sixteen overflow lanes, overflow lanes among in-range lanes on all three axes,
+an invalid descriptor with overflow lanes, and an empty mask. In the first
+runs of the ECO revision, both ECO configurations passed lock, design and
+bench, and coverage reached 100% of the lines and branches at both levels.
+The benches caught 29 of 30 mutants and 20 of 20 in control logic at the
+partition, and 28 of 30 and 19 of 20 at the top. Every mutant drawn in the
+grouper's new logic was caught. The four survivors lie in base logic (the
+victim way of a fill that finds its line already held, the west end's reset
+gate, the register bridge's busy flag and the group port's load of idle data)
+and survive in the base revision's runs too.
+
 The project's own scripts cover what the sign-off command does not: a scan
 shift simulation through every chain, a short four-state simulation in which
 no control output is unknown after reset, flat timing across the hierarchy
 with the spine budgets above, and each target that the sign-off command does
 not measure. A script in CI holds the placed design and the flow's settings to
 this floorplan (utilization, keep-out, pin sides, macro orientation, chains
-and routing layers). Sign-off at either level, the IR drop, flat timing of a
-routed top and the ECO revision have not been run.
+and routing layers). Sign-off at either level, the IR drop and flat timing of
+a routed top have not been run. Of the ECO revision only the bench, coverage
+and mutants have been run, on RTL.
