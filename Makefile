@@ -38,11 +38,18 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level to GDS, its sign-off, then the project's own checks
+# every level of both revisions to GDS, its sign-off, then the project's own checks
+# The four sign-off runs go side by side where their layouts allow, and each
+# renews its row of runs/signoff.csv. A failure stops none of the others.
+SIGNOFF_JOBS ?= 4
 signoff:
-	$(MAKE) stt_part-signoff
-	$(MAKE) anqing_stt-signoff
-	$(MAKE) stt_part-eco-signoff
-	$(MAKE) anqing_stt-eco-signoff
-	$(MAKE) checks
-	$(MAKE) flat-timing
+	@status=0; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_FLAGS=--record signoff-levels || status=1; \
+	for target in checks eco-checks flat-timing flat-timing-eco; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-levels: stt_part-signoff anqing_stt-signoff stt_part-eco-signoff anqing_stt-eco-signoff
+
+.PHONY: signoff-levels

@@ -1,6 +1,6 @@
 # ECO revision build
 
-ECO_BUILD = $(BUILD)/eco
+ECO_RTL_BUILD = $(BUILD)/eco
 ECO_SOURCES = rtl tb
 ECO_PATCHES = eco/overflow_group.patch eco/overflow_bench.patch
 
@@ -10,15 +10,15 @@ ECO_PATCHES = eco/overflow_group.patch eco/overflow_bench.patch
 # A patch that needs fuzz or leaves a reject stops the build and removes the
 # copy, so that no run takes a partly patched mix.
 eco-rtl: $(ECO_PATCHES)
-	@rm -rf $(ECO_BUILD)
-	@mkdir -p $(ECO_BUILD)
-	@cp -r $(ECO_SOURCES) $(ECO_BUILD)/
+	@rm -rf $(ECO_RTL_BUILD)
+	@mkdir -p $(ECO_RTL_BUILD)
+	@cp -r $(ECO_SOURCES) $(ECO_RTL_BUILD)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
-	  patch -d $(ECO_BUILD) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
-	  || { echo "eco: $$patch does not apply to the base files"; rm -rf $(ECO_BUILD); exit 1; }; \
+	  patch -d $(ECO_RTL_BUILD) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	  || { echo "eco: $$patch does not apply to the base files"; rm -rf $(ECO_RTL_BUILD); exit 1; }; \
 	done
-	@echo "eco: patched copy in $(ECO_BUILD)"
+	@echo "eco: patched copy in $(ECO_RTL_BUILD)"
 
 .PHONY: eco-bench eco-coverage eco-mutants eco-bumps
 

@@ -166,7 +166,7 @@ anqing_stt-bumps: $(TOP_BUILD)/3_grid.odb flow/anqing_stt/bumps.py
 
 # Full sign-off of the routed top
 anqing_stt-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/scan_chains.txt
-	signoff run signoff/anqing_stt.toml --out $(BUILD)/signoff/anqing_stt
+	signoff run signoff/anqing_stt.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/anqing_stt
 
 # Early sign-off on the placed top
 anqing_stt-early: $(TOP_BUILD)/4_place.odb anqing_stt-part-views

@@ -78,7 +78,8 @@ stt_part-eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/stt_part_$(cor
 anqing_stt-eco-final: $(ECO_TOP_BUILD)/final.odb $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/scan_chains.txt
 
 # Sign-off of the ECO revision at both levels
-stt_part-eco-signoff: stt_part-eco-final stt_part-eco-views
-	signoff run signoff/stt_part-eco.toml --out $(BUILD)/signoff/stt_part-eco
-anqing_stt-eco-signoff: anqing_stt-eco-final stt_part-eco-views
-	signoff run signoff/anqing_stt-eco.toml --out $(BUILD)/signoff/anqing_stt-eco
+# Both read the patched copy of the RTL and bench
+stt_part-eco-signoff: stt_part-eco-final stt_part-eco-views eco-rtl
+	signoff run signoff/stt_part-eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/stt_part-eco
+anqing_stt-eco-signoff: anqing_stt-eco-final stt_part-eco-views eco-rtl
+	signoff run signoff/anqing_stt-eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/anqing_stt-eco

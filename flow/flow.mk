@@ -155,7 +155,7 @@ runs/pictures/$(1).png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
 
 # Sign-off of the level, in full
 $(1)-signoff: $(BUILD)/$(1)/final.gds
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # Floorplan and scan target check, and its run on a damaged copy that must fail
 $(1)-check-floorplan: $(BUILD)/$(1)/4_place.odb

@@ -118,3 +118,19 @@ check-targets-fault:
 	  && grep -q 'static IR drop *at most 0.75% *0.80 .*FAIL' $(CHECKS_OUT)/targets-fault.log \
 	  || { echo "fault: not the partition's drop alone failed"; exit 1; }
 	@echo "fault: the partition's drop over its share was flagged"
+
+# The ECO revision's netlists through the same reset and scan shift simulations
+.PHONY: eco-checks
+ECO_PART_NETLIST = $(BUILD)/stt_part-eco/final.v
+eco-checks:
+	@status=0; \
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 scripts/reset_sim.py stt_part --out $(CHECKS_OUT)/eco/reset-netlist/stt_part \
+	  $(addprefix --cells ,$(SIM_CELL_MODELS)) --netlist $(ECO_PART_NETLIST) || status=1; \
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 scripts/reset_sim.py anqing_stt --out $(CHECKS_OUT)/eco/reset-netlist/anqing_stt \
+	  $(addprefix --cells ,$(SIM_CELL_MODELS)) --netlist $(BUILD)/anqing_stt-eco/final.v --netlist $(ECO_PART_NETLIST) || status=1; \
+	$(CHECKS_MAKE) stt_part-scan-sim SCAN_NETLIST_stt_part=$(ECO_PART_NETLIST) \
+	  SCAN_CHAINS_stt_part=$(BUILD)/stt_part-eco/scan_chains.txt CHECKS_OUT=$(CHECKS_OUT)/eco || status=1; \
+	$(CHECKS_MAKE) anqing_stt-scan-sim SCAN_NETLIST_anqing_stt=$(BUILD)/anqing_stt-eco/final.v \
+	  SCAN_CHAINS_anqing_stt=$(BUILD)/anqing_stt-eco/scan_chains.txt SCAN_MORE_anqing_stt=$(ECO_PART_NETLIST) \
+	  CHECKS_OUT=$(CHECKS_OUT)/eco || status=1; \
+	exit $$status

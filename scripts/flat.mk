@@ -35,3 +35,14 @@ flat-timing-fault:
 	@grep -q '^flat: FAIL missing .*missing_slow.spef' $(FLAT_OUT)-fault/missing.log \
 	  || { cat $(FLAT_OUT)-fault/missing.log; echo "fault: the missing SPEF was not named"; exit 1; }
 	@echo "fault: the missing SPEF stopped the check"
+
+# The ECO top with its eight ECO partitions, from their sign-off runs
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	@$(FLAT_RUN) --out $(FLAT_OUT)-eco $(FLAT_ARGS) \
+	  --top-netlist $(BUILD)/signoff/anqing_stt-eco/layout/final.v \
+	  --top-spef '$(BUILD)/signoff/anqing_stt-eco/parasitics/{kit}.spef' \
+	  --top-report $(BUILD)/signoff/anqing_stt-eco/report.json \
+	  --part-netlist $(BUILD)/signoff/stt_part-eco/layout/final.v \
+	  --part-spef '$(BUILD)/signoff/stt_part-eco/parasitics/{kit}.spef' \
+	  --part-report $(BUILD)/signoff/stt_part-eco/report.json
