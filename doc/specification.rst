@@ -1237,8 +1237,10 @@ must join an existing clock leaf and scan chain.
 Build
 ~~~~~
 
-The RTL and test change is a patch that the build applies to a copy of the
-RTL, the bench, the reference model and the test data. The ECO is a script on
+The RTL and bench change is a patch that the build applies to a copy of the
+RTL and the bench. The reference model and its generator take the revision
+as a switch, and the ECO's expected groups and directed cases are data files
+of their own, so the base's files stay as they are. The ECO is a script on
 the base revision's routed partition database. It finds the grouper's cells
 and nets by query, adds the cells above inside the fence, legalizes them with
 every other cell locked, and routes only the changed nets again. The top's ECO

@@ -12,11 +12,13 @@ set skip_cell OR3x2_ASAP7_75t_R
 puts "flow: ECO in $path, fence [$fence getName]"
 
 # Make a grouper cell in the fence, and the net on its output
+# The net takes a name of its own, since a netlist reader refuses a cell and
+# a net of one name in one module.
 proc grouper_cell {name master} {
     make_instance $::path/$name $master
     $::fence addInst [[ord::get_db_block] findInst $::path/$name]
-    make_net $::path/$name
-    connect_pin $::path/$name $::path/$name/Y
+    make_net $::path/${name}_out
+    connect_pin $::path/${name}_out $::path/$name/Y
     return $::path/$name
 }
 
@@ -88,13 +90,13 @@ foreach port [get_pins $path/p2_match*] {
     if {![llength $loads]} { error "eco: p2_match\[$index\] has no load in $path" }
     set pair [grouper_cell eco_match_${lower}_$upper $pair_cell]
     connect_pin $match $pair/A1
-    connect_pin $path/eco_clear_$lower $pair/A2
-    connect_pin $path/eco_clear_$upper $pair/A3
-    connect_pin $path/eco_flagged_$lower $pair/B1
-    connect_pin $path/eco_flagged_$upper $pair/B2
+    connect_pin $path/eco_clear_${lower}_out $pair/A2
+    connect_pin $path/eco_clear_${upper}_out $pair/A3
+    connect_pin $path/eco_flagged_${lower}_out $pair/B1
+    connect_pin $path/eco_flagged_${upper}_out $pair/B2
     foreach load $loads {
         disconnect_pin $match $load
-        connect_pin $pair $load
+        connect_pin ${pair}_out $load
     }
     incr pairs
     incr moved_loads [llength $loads]
@@ -119,7 +121,7 @@ for {set part 0} {$part < $lanes / 2} {incr part} {
 foreach half {0 1} {
     set gate [grouper_cell eco_skip_join_$half $join_cell]
     foreach pin {A B C D} part [lrange {0 1 2 3 4 5 6 7} [expr {4 * $half}] [expr {4 * $half + 3}]] {
-        connect_pin $path/eco_skip_lead_$part $gate/$pin
+        connect_pin $path/eco_skip_lead_${part}_out $gate/$pin
     }
 }
 
@@ -132,7 +134,7 @@ connect_pin $skip_net $path/eco_skip/Y
 disconnect_pin $skip_net $held_skip
 make_net $path/eco_held_skip
 connect_pin $path/eco_held_skip $held_skip
-connect_pin $path/eco_skip_join_0 $path/eco_skip/A
-connect_pin $path/eco_skip_join_1 $path/eco_skip/B
+connect_pin $path/eco_skip_join_0_out $path/eco_skip/A
+connect_pin $path/eco_skip_join_1_out $path/eco_skip/B
 connect_pin $path/eco_held_skip $path/eco_skip/C
 puts "flow: group_skip now held_skip or a lead lane's overflow"
