@@ -15,6 +15,7 @@ all: ci
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 # check the RTL and bench against the locked limits, at both levels
 # The partition's mutants take as long as the top's, so they run in the
