@@ -85,3 +85,28 @@ $(HANDOFF)/%/anqing_stt_scan_chains.txt: $(HANDOFF)/%/work/anqing_stt_scan_segme
 $(HANDOFF)/%/MANIFEST.txt: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS))
 	@cd $(HANDOFF)/$* && sha256sum $(HANDOFF_VIEWS) > MANIFEST.txt
 	@echo "handoff: $* holds $(words $(HANDOFF_VIEWS)) views, listed in $@"
+
+# Read every view of a revision back in fresh sessions
+HANDOFF_READBACK = PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_readback.py \
+	--threads $(HANDOFF_THREADS)
+HANDOFF_FAULT = $(HANDOFF)/fault
+HANDOFF_FAULT_SDC = tests/cases/handoff_missing_port.sdc
+
+.PHONY: handoff-readback handoff-readback-eco
+handoff-readback: $(HANDOFF)/base/MANIFEST.txt
+	@$(HANDOFF_READBACK) --views $(HANDOFF)/base --out $(HANDOFF)/base/work/readback
+handoff-readback-eco: $(HANDOFF)/eco/MANIFEST.txt
+	@$(HANDOFF_READBACK) --views $(HANDOFF)/eco --out $(HANDOFF)/eco/work/readback
+
+# A partition constraint on a missing port must stop the read-back, by name
+handoff-check-fault: $(HANDOFF)/base/MANIFEST.txt $(HANDOFF_FAULT_SDC)
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views
+	@for view in $(filter-out stt_part_func.sdc,$(HANDOFF_VIEWS)); do \
+	  ln -s $(abspath $(HANDOFF)/base)/$$view $(HANDOFF_FAULT)/views/$$view; done
+	@cat $(HANDOFF)/base/stt_part_func.sdc $(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULT)/views/stt_part_func.sdc
+	@if $(HANDOFF_READBACK) --views $(HANDOFF_FAULT)/views --out $(HANDOFF_FAULT)/readback --contexts partition \
+	  --corners slow > $(HANDOFF_FAULT)/readback.log 2>&1; then cat $(HANDOFF_FAULT)/readback.log; \
+	  echo "fault: the read-back passed a constraint on a missing port"; exit 1; fi
+	@grep '^  FAIL stt_part_func.sdc:.*req_w' $(HANDOFF_FAULT)/readback.log \
+	  || { cat $(HANDOFF_FAULT)/readback.log; echo "fault: the missing port req_w was not named"; exit 1; }
+	@echo "fault: the read-back stopped at the constraint on the missing port req_w"
