@@ -27,21 +27,29 @@ HANDOFF_VIEWS = $(foreach pair,$(HANDOFF_PART_TAKEN),$(call handoff_name,$(pair)
 	$(foreach level,stt_part anqing_stt,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
 	$(foreach level,stt_part anqing_stt,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
-.PHONY: handoff handoff-eco handoff-check handoff-check-eco handoff-check-fault
-.NOTINTERMEDIATE: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS) work/anqing_stt_scan_segments.txt)
+.PHONY: handoff handoff-eco handoff-check handoff-check-eco handoff-check-fault handoff-readback handoff-readback-eco \
+	handoff-readback-fault handoff-constraints handoff-constraints-eco handoff-constraints-fault
+.NOTINTERMEDIATE: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS) work/anqing_stt_scan_segments.txt) \
+	$(foreach pair,$(HANDOFF_PART_TAKEN) $(HANDOFF_TOP_TAKEN),$(HANDOFF)/%/work/$(call handoff_name,$(pair)).stamp)
 
 handoff: $(HANDOFF)/base/MANIFEST.txt
 handoff-eco: $(HANDOFF)/eco/MANIFEST.txt
 
-# Take over the layout's files, and replace a copy only when its content changed
+# Take over a layout file whenever its content changes
 # The layout's files are no prerequisites, so that no hand-off target can start
-# a layout stage. A missing file stops the hand-off.
-$(addprefix $(HANDOFF)/%/,$(foreach pair,$(HANDOFF_PART_TAKEN) $(HANDOFF_TOP_TAKEN),$(call handoff_name,$(pair)))): FORCE
-	@mkdir -p $(HANDOFF)/$*/work
-	@take() { test -f $$1 || { echo "handoff: $* lacks $$1"; exit 1; }; \
-	  cmp -s $$1 $$2 || { cp $$1 $$2; echo "handoff: took $$1"; }; }; \
-	  $(foreach pair,$(HANDOFF_PART_TAKEN),take $(HANDOFF_PART_$*)/$(call handoff_source,$(pair)) $(HANDOFF)/$*/$(call handoff_name,$(pair)) &&) \
-	  $(foreach pair,$(HANDOFF_TOP_TAKEN),take $(HANDOFF_TOP_$*)/$(call handoff_source,$(pair)) $(HANDOFF)/$*/$(call handoff_name,$(pair)) &&) true
+# a layout stage. A stamp of the file's checksum stands in for it, as in the
+# flow's own stages, and a missing file stops the hand-off.
+define handoff_take_rule
+$(HANDOFF)/%/work/$(1).stamp: FORCE
+	@mkdir -p $$(@D)
+	@source=$$(HANDOFF_$(2)_$$*)/$(3); test -f $$$$source || { echo "handoff: the $$* revision lacks $$$$source"; exit 1; }; \
+	  sha256sum $$$$source > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(HANDOFF)/%/$(1): $(HANDOFF)/%/work/$(1).stamp
+	@cp $$(HANDOFF_$(2)_$$*)/$(3) $$@
+	@echo "handoff: took $$(HANDOFF_$(2)_$$*)/$(3)"
+endef
+$(foreach pair,$(HANDOFF_PART_TAKEN),$(eval $(call handoff_take_rule,$(call handoff_name,$(pair)),PART,$(call handoff_source,$(pair)))))
+$(foreach pair,$(HANDOFF_TOP_TAKEN),$(eval $(call handoff_take_rule,$(call handoff_name,$(pair)),TOP,$(call handoff_source,$(pair)))))
 
 # Extract a level's routed layout, once for all three corners
 define handoff_extract
@@ -86,27 +94,62 @@ $(HANDOFF)/%/MANIFEST.txt: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS))
 	@cd $(HANDOFF)/$* && sha256sum $(HANDOFF_VIEWS) > MANIFEST.txt
 	@echo "handoff: $* holds $(words $(HANDOFF_VIEWS)) views, listed in $@"
 
-# Read every view of a revision back in fresh sessions
+# Checks of a revision's views
+HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/stt_part $(BUILD)/signoff/anqing_stt
+HANDOFF_SIGNOFF_eco ?= $(BUILD)/signoff/stt_part-eco $(BUILD)/signoff/anqing_stt-eco
 HANDOFF_READBACK = PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_readback.py \
 	--threads $(HANDOFF_THREADS)
+HANDOFF_CONSTRAINTS = PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
+	python3 scripts/handoff_constraints.py --threads $(HANDOFF_THREADS)
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 HANDOFF_FAULT = $(HANDOFF)/fault
-HANDOFF_FAULT_SDC = tests/cases/handoff_missing_port.sdc
 
-.PHONY: handoff-readback handoff-readback-eco
+handoff-check:
+	@status=0; for target in handoff-readback handoff-constraints; do $(HANDOFF_MAKE) $$target || status=1; done; exit $$status
+handoff-check-eco:
+	@status=0; for target in handoff-readback-eco handoff-constraints-eco; do $(HANDOFF_MAKE) $$target || status=1; done; \
+	  exit $$status
+handoff-check-fault:
+	@status=0; for target in handoff-readback-fault handoff-constraints-fault; do $(HANDOFF_MAKE) $$target || status=1; done; \
+	  exit $$status
+
+# Read every view back in fresh sessions
 handoff-readback: $(HANDOFF)/base/MANIFEST.txt
 	@$(HANDOFF_READBACK) --views $(HANDOFF)/base --out $(HANDOFF)/base/work/readback
 handoff-readback-eco: $(HANDOFF)/eco/MANIFEST.txt
 	@$(HANDOFF_READBACK) --views $(HANDOFF)/eco --out $(HANDOFF)/eco/work/readback
 
+# Compare each level's constraints with sign-off's, mode by mode and corner by corner
+handoff-constraints: $(HANDOFF)/base/MANIFEST.txt
+	@$(HANDOFF_CONSTRAINTS) --views $(HANDOFF)/base --signoff $(HANDOFF_SIGNOFF_base) --out $(HANDOFF)/base/work/constraints
+handoff-constraints-eco: $(HANDOFF)/eco/MANIFEST.txt
+	@$(HANDOFF_CONSTRAINTS) --views $(HANDOFF)/eco --signoff $(HANDOFF_SIGNOFF_eco) --out $(HANDOFF)/eco/work/constraints
+
+# Base views with one constraint file damaged by a fragment
+define handoff_fault_views
+	@rm -rf $(HANDOFF_FAULT)/$(1) && mkdir -p $(HANDOFF_FAULT)/$(1)/views
+	@for view in $(filter-out $(2),$(HANDOFF_VIEWS)); do \
+	  ln -s $(abspath $(HANDOFF)/base)/$$view $(HANDOFF_FAULT)/$(1)/views/$$view; done
+	@cat $(HANDOFF)/base/$(2) $(3) > $(HANDOFF_FAULT)/$(1)/views/$(2)
+endef
+
 # A partition constraint on a missing port must stop the read-back, by name
-handoff-check-fault: $(HANDOFF)/base/MANIFEST.txt $(HANDOFF_FAULT_SDC)
-	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views
-	@for view in $(filter-out stt_part_func.sdc,$(HANDOFF_VIEWS)); do \
-	  ln -s $(abspath $(HANDOFF)/base)/$$view $(HANDOFF_FAULT)/views/$$view; done
-	@cat $(HANDOFF)/base/stt_part_func.sdc $(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULT)/views/stt_part_func.sdc
-	@if $(HANDOFF_READBACK) --views $(HANDOFF_FAULT)/views --out $(HANDOFF_FAULT)/readback --contexts partition \
+handoff-readback-fault: $(HANDOFF)/base/MANIFEST.txt tests/cases/handoff_missing_port.sdc
+	$(call handoff_fault_views,readback,stt_part_func.sdc,tests/cases/handoff_missing_port.sdc)
+	@if $(HANDOFF_READBACK) --views $(HANDOFF_FAULT)/readback/views --out $(HANDOFF_FAULT)/readback --contexts partition \
 	  --corners slow > $(HANDOFF_FAULT)/readback.log 2>&1; then cat $(HANDOFF_FAULT)/readback.log; \
 	  echo "fault: the read-back passed a constraint on a missing port"; exit 1; fi
 	@grep '^  FAIL stt_part_func.sdc:.*req_w' $(HANDOFF_FAULT)/readback.log \
 	  || { cat $(HANDOFF_FAULT)/readback.log; echo "fault: the missing port req_w was not named"; exit 1; }
 	@echo "fault: the read-back stopped at the constraint on the missing port req_w"
+
+# An exception that sign-off lacks must stop the comparison
+handoff-constraints-fault: $(HANDOFF)/base/MANIFEST.txt tests/cases/handoff_extra_exception.sdc
+	$(call handoff_fault_views,constraints,anqing_stt_func.sdc,tests/cases/handoff_extra_exception.sdc)
+	@if $(HANDOFF_CONSTRAINTS) --views $(HANDOFF_FAULT)/constraints/views --signoff $(HANDOFF_SIGNOFF_base) \
+	  --out $(HANDOFF_FAULT)/constraints --levels anqing_stt --modes func --corners slow \
+	  > $(HANDOFF_FAULT)/constraints.log 2>&1; then cat $(HANDOFF_FAULT)/constraints.log; \
+	  echo "fault: the comparison passed an exception that sign-off lacks"; exit 1; fi
+	@grep 'FAIL .*only the hand-off has set_false_path -from \[get_ports {ahb_hsel}\]' $(HANDOFF_FAULT)/constraints.log \
+	  || { cat $(HANDOFF_FAULT)/constraints.log; echo "fault: the extra exception was not named"; exit 1; }
+	@echo "fault: the comparison stopped at the exception that sign-off lacks"
