@@ -28,7 +28,7 @@ HANDOFF_VIEWS = $(foreach pair,$(HANDOFF_PART_TAKEN),$(call handoff_name,$(pair)
 	$(foreach level,stt_part anqing_stt,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
 .PHONY: handoff handoff-eco handoff-check handoff-check-eco handoff-check-fault handoff-readback handoff-readback-eco \
-	handoff-readback-fault handoff-constraints handoff-constraints-eco handoff-constraints-fault
+	handoff-readback-fault handoff-constraints handoff-constraints-eco handoff-constraints-fault handoff-facts handoff-facts-eco
 .NOTINTERMEDIATE: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS) work/anqing_stt_scan_segments.txt) \
 	$(foreach pair,$(HANDOFF_PART_TAKEN) $(HANDOFF_TOP_TAKEN),$(HANDOFF)/%/work/$(call handoff_name,$(pair)).stamp)
 
@@ -124,6 +124,14 @@ handoff-constraints: $(HANDOFF)/base/MANIFEST.txt
 	@$(HANDOFF_CONSTRAINTS) --views $(HANDOFF)/base --signoff $(HANDOFF_SIGNOFF_base) --out $(HANDOFF)/base/work/constraints
 handoff-constraints-eco: $(HANDOFF)/eco/MANIFEST.txt
 	@$(HANDOFF_CONSTRAINTS) --views $(HANDOFF)/eco --signoff $(HANDOFF_SIGNOFF_eco) --out $(HANDOFF)/eco/work/constraints
+
+# Figures for the integration notes
+handoff-facts: $(HANDOFF)/base/MANIFEST.txt
+	@python3 scripts/handoff_facts.py --views $(HANDOFF)/base > $(HANDOFF)/base/work/facts.txt; status=$$?; \
+	  cat $(HANDOFF)/base/work/facts.txt; exit $$status
+handoff-facts-eco: $(HANDOFF)/eco/MANIFEST.txt
+	@python3 scripts/handoff_facts.py --views $(HANDOFF)/eco > $(HANDOFF)/eco/work/facts.txt; status=$$?; \
+	  cat $(HANDOFF)/eco/work/facts.txt; exit $$status
 
 # Base views with one constraint file damaged by a fragment
 define handoff_fault_views
