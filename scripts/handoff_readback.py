@@ -110,6 +110,42 @@ def compare_pins(left_name, left, right_name, right):
     return findings
 
 
+# Top cell, partition copies and black boxes of each level's GDS
+
+def check_layouts(views, abstract_size):
+    import klayout.db
+    findings = []
+    for level, copies in (("stt_part", 0), ("anqing_stt", 8)):
+        path = views / f"{level}.gds"
+        if not path.is_file():
+            findings.append(f"missing {path.name}")
+            continue
+        layout = klayout.db.Layout()
+        layout.read(str(path))
+        tops = [cell.name for cell in layout.top_cells()]
+        if tops != [level]:
+            findings.append(f"{path.name} has top cells {tops}, not {level}")
+            continue
+        top = layout.top_cell()
+        box = top.dbbox()
+        say(f"layout  {path.name}: top cell {level}, {box.width():.3f} x {box.height():.3f} um, {layout.cells()} cells")
+        empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+        if empty:
+            say(f"note {path.name}: empty cells {', '.join(empty)}")
+        if copies:
+            placed = [instance for instance in top.each_inst() if instance.cell.name == "stt_part"]
+            part = layout.cell("stt_part")
+            if len(placed) != copies or part is None or part.is_empty():
+                findings.append(f"{path.name} places {len(placed)} non-empty partitions, not {copies}")
+            elif abstract_size and (round(part.dbbox().width(), 3), round(part.dbbox().height(), 3)) != abstract_size:
+                findings.append(f"{path.name}: the partition measures {part.dbbox().width():.3f} x "
+                                f"{part.dbbox().height():.3f} um, its abstract {abstract_size[0]} x {abstract_size[1]}")
+            else:
+                say(f"layout  {path.name}: {len(placed)} partitions merged, each {part.dbbox().width():.3f} x "
+                    f"{part.dbbox().height():.3f} um")
+    return findings
+
+
 # One layout-tool session of a context and corner
 
 def run_session(command, views, out, context, corner, threads):
@@ -198,6 +234,9 @@ def main():
             if supplies != abstract_supplies:
                 findings.append(f"{path.name} has supplies {sorted(supplies)}, stt_part.lef {sorted(abstract_supplies)}")
             say(f"{path.name} has {len(pins)} signal pins and supplies {', '.join(sorted(supplies))}")
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", (views / "stt_part.lef").read_text(), re.M) \
+        if (views / "stt_part.lef").is_file() else None
+    findings.extend(check_layouts(views, tuple(float(value) for value in size.groups()) if size else None))
     for finding in findings:
         if not finding.startswith("module "):
             say(f"FAIL {finding}")
@@ -220,7 +259,7 @@ def main():
         say(f"FAIL {len(findings)} findings; the first of each kind:")
         shown = set()
         for finding in findings:
-            key = re.sub(r"\d+", "N", finding)[:60]
+            key = re.sub(r"\d+", "N", re.sub(r"^\w+ (slow|typical|fast): ", "", finding))[:60]
             if key not in shown:
                 shown.add(key)
                 print(f"  {finding}")
