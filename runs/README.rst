@@ -30,6 +30,7 @@ T14  6aabc86         anqing_stt  sign-off (stopped)        +10.0   0    +9.9   2
 T15  3c28697         anqing_stt  sign-off (FAIL)           +12.7   0    +11.2  2         0    3,707 um2
 F02  3c28697         both        flat timing               -5.8    -38  +11.2  \-        \-   \-
 E01  19bf80c         stt_part    ECO, routed               +92.6   0    +12.0  \-        0    9,247 um2
+H01  20c1717         both        hand-off (FAIL)           \-      \-   \-     \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -59,3 +60,6 @@ Records:
   streamed from it: ``e01_part_eco.rst``. Its slack is the layout tool's
   plain timing of the extracted wires, not sign-off's, and its DRC count is
   the router's own check.
+- H01, the base revision's hand-off views, their read-back and the comparison
+  of their constraints with sign-off's: ``h01_handoff.rst``. It fails on the
+  module ``stt_clock_gate``, which both levels' netlists define.
