@@ -127,9 +127,9 @@ Figures of the views
 ``make handoff-facts`` read these from the hand-off's DEF, abstract and chain
 files, and the bumps from the top's sign-off configuration:
 
-=============================  ===================================================
+=============================  ===============================================================================================================
 Figure                         Value
-=============================  ===================================================
+=============================  ===============================================================================================================
 Die                            569.214 x 273.510 um
 Partition abstract             140.292 x 120.960 um, signal pins on M3 (608) and M5 (461)
 North partitions 0 to 3        x = 1.008, 143.280, 285.696, 427.968 um, y = 149.310 um, N
@@ -139,11 +139,11 @@ South partitions 4 to 7        same x, y = 3.240 um, FS
 ``ahb_*``                      94 (59 in, 35 out), west edge, y = 132.560 to 148.304 um, M4 and M6
 Clocks and resets              4 inputs, west edge, y = 136.284 to 140.752 um, M4 and M6
 ``scan_*``                     34 (18 in, 16 out), west edge, y = 124.752 to 148.764 um, M4 and M6
-Supply pins                    ``VDD`` 28 and ``VSS`` 29 straps on M9
+Supply pins                    M9 straps 4 um wide over the die's height, ``VDD`` 28 from x = 14.27 um, ``VSS`` 29 from x = 4.27 um, each every 20 um
 Bumps                          ``VDD`` 98 on a 40 um grid from (14.27, 20.00), ``VSS`` 84 from (24.27, 40.00)
 Keep-out                       x = 406.978 to 446.978 um, y = 141.310 to 149.310 um, M1 to M6 and placement
 Scan chains                    even chains 3,158 flops, odd chains 3,157, partition chains 2,894
-=============================  ===================================================
+=============================  ===============================================================================================================
 
 Not checked by this run: the ECO revision, whose layouts do not exist yet; the
 hand-off's DEF and GDS against the signed-off files beyond the top's DEF,

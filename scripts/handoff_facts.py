@@ -35,12 +35,14 @@ def read_top(path):
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = [int(value) / units for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M).groups()]
     pins = {}
-    supplies = defaultdict(lambda: defaultdict(int))
+    supplies = defaultdict(lambda: defaultdict(list))
     for block in re.split(r"^    - ", section(text, "PINS"), flags=re.M)[1:]:
         name = block.split()[0]
         if "+ USE POWER" in block or "+ USE GROUND" in block:
-            for layer in re.findall(r"\+ LAYER (\S+)", block):
-                supplies[name][layer] += 1
+            origin = [int(value) / units for value in re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block).groups()]
+            for layer, *box in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+                x1, y1, x2, y2 = (int(value) / units for value in box)
+                supplies[name][layer].append((origin[0] + x1, origin[1] + y1, origin[0] + x2, origin[1] + y2))
             continue
         layer = re.search(r"\+ LAYER (\S+)", block).group(1)
         x, y = (int(value) / units for value in re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block).groups())
@@ -147,7 +149,14 @@ def main():
 
     # Supplies and bumps
     for net, layers in sorted(supplies.items()):
-        say(f"supply {net}: {', '.join(f'{count} shapes on {layer}' for layer, count in sorted(layers.items()))}")
+        for layer, boxes in sorted(layers.items()):
+            lefts = sorted(box[0] for box in boxes)
+            widths = sorted({round(box[2] - box[0], 3) for box in boxes})
+            heights = sorted({round(box[3] - box[1], 3) for box in boxes})
+            pitch = (lefts[-1] - lefts[0]) / (len(lefts) - 1) if len(lefts) > 1 else 0
+            say(f"supply {net}: {len(boxes)} pin shapes on {layer}, {'/'.join(map(str, widths))} x "
+                f"{'/'.join(map(str, heights))} um, centres x {lefts[0] + widths[0] / 2:.3f} to "
+                f"{lefts[-1] + widths[0] / 2:.3f} every {pitch:.1f} um")
     if arguments.bumps.is_file():
         for net, (layer, xs, ys, count, points) in sorted(read_bumps(arguments.bumps).items()):
             pitch_x = (xs[-1] - xs[0]) / (len(xs) - 1) if len(xs) > 1 else 0
