@@ -8,145 +8,200 @@ hardened partitions (``stt_part``) and the top's own logic. Its ports, register
 map and the behaviour at them are given in the interface description. Its
 design, floorplan and budgets are given in the specification.
 
-The block is not signed off. The partition and the top have been placed and
-globally routed, and the figures below that come from those layouts name the
-run that gave them. Everything else is planned, and the figures that rest
-on cell or power estimates are marked.
+The partition is signed off (run R15). The top is routed and its sign-off
+fails on one item, the scan outputs' output delay in ``func`` (run T15), and
+flat timing of the whole block misses setup by 5.8 ps at the slow corner on
+the lane input ``grp_ready`` (run F02). Each figure below names the run record
+that gave it, and figures that rest on the partition's abstract or on the SRAM
+estimates are marked as estimates.
 
 Hand-off
 --------
 
 The hand-off holds two revisions, base and ECO, with the same views for each.
-The build produces every view from a clean checkout with ``make``, under
-``build/LEVEL/`` (``BUILD`` moves the folder). Only the base revision has
-rules so far, and the ECO revision's views are all planned.
+``make handoff`` builds the base revision's views into ``build/handoff/base/``
+from the routed layouts in ``build/stt_part/`` and ``build/anqing_stt/``.
+``make handoff-eco`` builds the ECO revision's into ``build/handoff/eco/`` from
+``build/stt_part-eco/`` and ``build/anqing_stt-eco/``. Neither target starts a
+layout stage: each takes the layout's final files as they are, and stops if one
+is missing. ``MANIFEST.txt`` in each folder holds the checksum of every view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 26 22
+   :widths: 34 36 30
 
-   * - View of ``stt_part``
-     - Target
+   * - View
      - Files
-     - Status
-   * - Synthesized netlist
-     - ``stt_part-synth``
-     - ``synth.v``
-     - built (run R01)
-   * - Placed layout and netlist
-     - ``stt_part-place``
-     - ``4_place.def``, ``4_place.v``
-     - built (run P06)
-   * - Abstract of the placed layout (LEF)
-     - ``stt_part-abstract``
+     - Source
+   * - Routed databases
+     - ``stt_part.odb``, ``anqing_stt.odb``
+     - the layout's ``final.odb``
+   * - Routed layouts as DEF
+     - ``stt_part.def``, ``anqing_stt.def``
+     - the layout's ``final.def``
+   * - GDS, the top's with the eight partitions merged
+     - ``stt_part.gds``, ``anqing_stt.gds``
+     - the layout's ``final.gds``
+   * - Netlists
+     - ``stt_part.v``, ``anqing_stt.v``
+     - the layout's ``final.v``
+   * - Partition abstract
      - ``stt_part.lef``
-     - built, used by run T01
-   * - Routed layout (DEF), netlist (Verilog), parasitics (SPEF), scan chain
-       order
-     - ``stt_part-final``
-     - ``final.def``, ``final.v``, ``final.spef``, ``scan_chains.txt``
-     - rule in place, no recorded run
-   * - GDS
-     - ``stt_part-gds``
-     - ``final.gds``
-     - rule in place, no recorded run
-   * - Timing models (Liberty) at the slow, typical and fast corners, and the
-       abstract of the routed layout
-     - ``stt_part-views``
-     - ``stt_part_slow.lib``, ``stt_part_typical.lib``,
-       ``stt_part_fast.lib``, ``final.lef``
-     - rule in place, no recorded run
+     - the routed partition
+   * - Partition timing models
+     - ``stt_part_slow.lib``, ``stt_part_typical.lib``, ``stt_part_fast.lib``
+     - the routed partition, one corner a session
+   * - Parasitics of each level and corner
+     - ``stt_part_CORNER.spef``, ``anqing_stt_CORNER.spef``
+     - extracted from the routed DEF
+   * - Constraints of each level and mode
+     - ``stt_part_func.sdc``, ``stt_part_shift.sdc``, ``anqing_stt_func.sdc``,
+       ``anqing_stt_shift.sdc``
+     - written after the clock tree from ``sdc/``
+   * - Scan chain order
+     - ``anqing_stt_scan_chains.txt``, ``stt_part_scan_chains.txt``
+     - the top's segments joined with the partition's chains
+
+The parasitics are extracted from each level's routed DEF with the kit's
+rules and the platform's via resistances, as sign-off extracts them. For the
+base revision they equal the sign-off runs' parasitics line for line, apart
+from the name divider (run H01). ASAP7's rules describe one corner, so the
+slow, typical and fast files are alike.
+
+The constraints in ``sdc/`` take the mean clock arrival from the sign-off
+command's SDC helper, which you do not have. The hand-off's SDC files read
+without it. They were written after the clock tree with all three corners
+loaded, so every port delay counts from one named reference register whose
+clock arrives nearest the mean at each corner. Sign-off picks such a register
+at each corner on its own. For the base revision, the hand-off constraints have
+the same clocks, case analysis, exceptions, drivers, loads, derates and port
+delays as the sign-off runs in both modes at all three corners, and each
+reference register's early and late arrival lies within 2.7 ps of sign-off's
+(run H01). Each file names the SDC in ``sdc/`` that gives the reason for every
+exception.
+
+The hand-off holds no abstract or timing model of the top. You place the block
+from its DEF or GDS and time it from both netlists and both levels' parasitics,
+or from the top's netlist with the partition's timing models. Only the layout
+tool reads the ``.odb`` files, so give other tools the DEF. The SRAMs are
+empty cells in both GDS files, and their layout must be merged at chip
+assembly.
+
+Three checks cover a revision's views. ``make handoff-readback`` reads every
+view back in fresh sessions, one for each corner: both netlists together with
+both levels' parasitics and the top's constraints, the partition alone with its
+own, and the top's netlist with the partition's abstract and timing model. It
+stops on any warning while reading a netlist, parasitics or constraints, on a
+loaded net without parasitics, on a module that both netlists define, and on
+a pin that the partition's netlist, abstract and timing models do not share.
+``make handoff-constraints`` compares the constraints with sign-off's as
+described above, and ``make handoff-check`` runs both. The ``-eco`` forms of
+each target check the ECO revision. ``make handoff-check-fault`` shows that a
+constraint on a missing port and an exception that sign-off lacks each stop
+their check, and ``make handoff-facts`` prints the figures of the views that
+the sections below give.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 26 22
+   :widths: 14 26 30 30
 
-   * - View of ``anqing_stt``
-     - Target
-     - Files
-     - Status
-   * - Timing models of the placed partition, for the top's synthesis
-     - ``anqing_stt-part-views``
-     - ``views/stt_part_*.lib``
-     - built (run T01)
-   * - Synthesized netlist
-     - ``anqing_stt-synth``
-     - ``synth.v``
-     - built (run T01)
-   * - Placed layout and netlist
-     - ``anqing_stt-place``
-     - ``4_place.def``, ``4_place.v``
-     - built (run T01)
-   * - Global route and its pictures
-     - ``anqing_stt-route``, ``anqing_stt-pictures``
-     - ``5_groute.def``, ``layout.png``, ``congestion.png``
-     - built (run T01)
-   * - Routed layout, netlist and parasitics, GDS merged with the partitions,
-       abstract, timing models, scan chain order
-     - none yet
-     - none yet
-     - planned
-   * - Power source positions
-     - none yet
-     - none yet
-     - planned
+   * - Revision
+     - Views
+     - Read-back
+     - Constraints against sign-off
+   * - base
+     - built (run H01)
+     - fails: both netlists define ``stt_clock_gate``
+     - match, largest reference gap 2.7 ps
+   * - ECO
+     - not built, no ECO layout yet
+     - not run
+     - not run
 
-The constraints (SDC) are kept in the repository, one file for each level and
-mode: ``sdc/stt_part_func.sdc``, ``sdc/stt_part_shift.sdc``,
-``sdc/anqing_stt_func.sdc`` and ``sdc/anqing_stt_shift.sdc``. Each reads the
-level's port file and ``sdc/stt_environment.sdc``. The port files take the mean
-clock arrival from the sign-off command's SDC helper, so you read them where
-that command is installed.
+Both netlists of the base revision define a module ``stt_clock_gate``, with
+different ports. Loaded together, the partition's takes the place of the top's,
+and the top's descriptor-table clock gate ``gen_desc[0].u_base_gate`` loses its
+connections. Every other finding of the read-back follows from it, and with the
+partition's modules renamed the same read-back passes (run H01). Until each
+level's modules have names of their own, read the partition's netlist with its
+modules renamed, as the project's flat timing does.
 
 The layout stages of the partition are ``stt_part-floorplan``, ``-scan``,
 ``-grid``, ``-place``, ``-route``, ``-stitch``, ``-cts``, ``-droute`` and
-``-final``, each building on the one before. The top has the same names up to
-``anqing_stt-route``. ``make stt_part-signoff`` runs the sign-off command on the
-partition's GDS, and ``make checks`` runs the project's own sign-off scripts.
+``-final``, each building on the one before, and ``stt_part-views`` writes its
+abstract and timing models. The top has the same names, and an
+``anqing_stt-eco`` stage, which closes hold on the routed layout, before
+``anqing_stt-final``. ``make stt_part-signoff`` and ``make
+anqing_stt-signoff`` run the sign-off command on each level's GDS, and ``make
+checks`` runs the project's own sign-off scripts.
 
 The corners are SS at 0.63 V and 100 C (slow), FF (fast) and TT (typical).
-The partition's views are needed only if you time the chip flat. For the chip
-you instantiate the top's abstract and timing model.
 
 Instantiating the block
 -----------------------
 
 Instantiate ``anqing_stt`` with no parameter override. The outline was planned
-as 560 x 265 um and is 569.21 x 273.51 um as built from the partition's
+as 560 x 265 um and is 569.214 x 273.510 um as built from the partition's
 abstract, with its origin at the south-west corner. The positions below are
-those of the signed-off layout (run T15).
+those of the routed layout of run T15 as the base hand-off holds it (run H01).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 14 30 22
 
    * - Pins
      - Edge
      - Span (um)
      - Layers
-   * - ``sm0_*`` to ``sm3_*``
-     - north
-     - x over partition ``n``
+   * - ``sm0_*``, ``sm4_*``
+     - north, south
+     - x = 13.116 to 135.837
      - M3 and M5
-   * - ``sm4_*`` to ``sm7_*``
-     - south
-     - x over partition ``n``
+   * - ``sm1_*``, ``sm5_*``
+     - north, south
+     - x = 155.388 to 278.109
      - M3 and M5
-   * - ``axi_*``, ``ahb_*``, clocks, resets, ``scan_*``
+   * - ``sm2_*``, ``sm6_*``
+     - north, south
+     - x = 297.804 to 420.525
+     - M3 and M5
+   * - ``sm3_*``, ``sm7_*``
+     - north, south
+     - x = 440.076 to 562.797
+     - M3 and M5
+   * - ``axi_*``
      - west
-     - y = 124.75 to 148.76
+     - y = 125.148 to 146.268
      - M4 and M6
+   * - ``ahb_*``
+     - west
+     - y = 132.560 to 148.304
+     - M4 and M6
+   * - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
+     - west
+     - y = 136.284 to 140.752
+     - M4 and M6
+   * - ``scan_*``
+     - west
+     - y = 124.752 to 148.764
+     - M4 and M6
+   * - ``VDD``, ``VSS``
+     - whole outline
+     - M9 straps, see Power
+     - M9
 
-Each partition is 140.29 um wide. Partitions 0 to 3 (north) and 4 to 7
-(south) start at x = 1.01, 143.28, 285.70 and 427.97 um, column by column. An
-SM's pins lie on the die edge straight outside its partition's own lane pins,
-in the same order and on the same layers. Each SM must abut the block at the
-span of its partition, because its lane ports have a tight budget. AXI4 to L2
-and AHB-Lite arrive at the west end, within the spine (y = 124.20 to
-149.31 um). If you mirror the block, the spans move with it.
+Each SM has 853 pins (798 inputs, 55 outputs). The partition's abstract is
+140.292 x 120.960 um. Partitions 0 to 3 (north, orientation N) and 4 to 7
+(south, FS) start at x = 1.008, 143.280, 285.696 and 427.968 um, column by
+column, at y = 149.310 and 3.240 um. An SM's pins lie on the die edge straight
+outside its partition's own lane pins, in the same order and on the same
+layers. Each SM must abut the block at the span of its partition, because its
+lane ports have a tight budget. AXI4 to L2 and AHB-Lite arrive at the west end,
+within the spine (y = 124.20 to 149.31 um). If you mirror the block, the spans
+move with it.
 
-The block uses M1 to M7 (signals from M2) and M8 and M9 for its power mesh over the
-whole outline, so no chip route may cross it.
+The block uses M1 to M7 for signals (from M2) and M8 and M9 for its power mesh
+over the whole outline, so no chip route may cross it.
 
 Clocks and resets
 -----------------
@@ -198,67 +253,173 @@ Resets, gives what each does. The effects that you see at the chip are these:
 * After a fab reset, AHB accesses wait in wait states until the register bridge
   has cleared, and the core domain runs on.
 
-Port budgets
-------------
+The raw resets are asynchronous and have no budget. Each is bounded to one
+``core_clk`` period to its synchronizer, and the reset synchronizers' flops stay
+off the scan chains.
 
-The budgets below are the specification's limits. The outside share is the
-time that your logic may take on the far side, counted from the mean clock
-arrival at the block's port registers. Each budgeted port is driven from or
-captured in a flop next to its pin. The budgets assume a ``BUFx2_ASAP7_75t_R``
-driver and a 4 fF load at each pin.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's clock trees start at its clock pins. The figures are the mean
+clock arrival at each level's own registers, midway between early and late,
+from the sign-off runs R15 and T15 (run H01). A partition's registers add the
+partition's own tree behind the clock pin that the top's tree reaches.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 40 20 20 20
+
+   * - Clock and registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``, the top's registers
+     - 604.0
+     - 437.7
+     - 341.1
+   * - ``fab_clk``, the top's registers
+     - 681.5
+     - 466.5
+     - 341.7
+   * - ``core_clk`` in a partition, from its clock pin
+     - 277.1
+     - 196.8
+     - 151.3
+
+The top's port delays count from a reference register near that mean, whose
+early and late arrivals the hand-off constraints use at each corner. For
+``core_clk`` it is ``u_pwt/mask[5][7]$_DFFE_PP_``, at 556.9 and 651.1 ps (SS),
+403.6 and 471.9 ps (TT) and 314.6 and 367.4 ps (FF). Your tree must bring
+``core_clk`` to the block's pin that much earlier than to the SMs, so that the
+SMs' registers and the block's port registers are clocked together.
+
+Port budgets
+------------
+
+Each budgeted port is driven from or captured in a flop next to its pin. A
+budget counts from the mean clock arrival at the block's port registers. The
+outside share is the time that your logic may take on the far side. The share
+inside the block is the period less the outside share and the setup
+uncertainty (30 ps on ``core_clk``, 75 ps on ``fab_clk``). The budgets assume a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at each pin. The hand-off
+constraints carry these values, as the comparison with sign-off in run H01
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 14 14 24
 
    * - Ports
      - Clock
      - Mode
-     - Input
-     - Output
+     - Outside
+     - Inside
+     - Inside taken by
    * - ``smN_req_*``, ``smN_grp_*``
      - ``core_clk``
      - ``func``
      - 400 ps
-     - 400 ps
+     - 570 ps
+     - the partition, all of it
    * - ``axi_*``
      - ``core_clk``
      - ``func``
      - 550 ps
-     - 550 ps
+     - 420 ps
+     - the top
    * - ``ahb_*``
      - ``fab_clk``
      - ``func``
      - 1.25 ns
-     - 1.25 ns
-   * - ``scan_*``
+     - 1.175 ns
+     - the top
+   * - ``scan_in*``, ``scan_out*``
+     - both
+     - ``func``
+     - 100 ps in, 0 ps out
+     - the rest
+     - the chains' ends
+   * - ``scan_*``, ``scan_en``
      - both
      - ``shift``
      - 4.0 ns
-     - 4.0 ns
+     - 5.93 to 5.97 ns
+     - both levels
 
-Because the budgets count from the registers, your clock tree must bring
-``core_clk`` to the block's pin earlier than to the SMs by the block's insertion
-delay, which its timing model will give. The raw resets are asynchronous and
-have no budget.
+The SM abuts the block at the partition's lane pins. The partition's own
+constraints give every one of its ports 60% of the period inside, less the
+uncertainty, and 400 ps outside, so for the lane ports the top keeps no share.
+Its port buffer and 2 um of strip wire between the block's pin and the
+partition's are counted by neither level. Flat timing found the outside part
+of ``grp_ready`` at 467.8 ps at SS, and setup missing by up to 5.8 ps in six of
+the eight partitions (run F02). This is open. Until it is closed, hold your
+logic on ``smN_grp_ready`` to 394 ps at the slow corner.
+
+Between the top and each partition, the spine ports (``walk_req_*``,
+``walk_done_*``, ``ctl_*``, ``stat_*``, ``core_rst_n``, and ``scan_*`` in
+``func``) give the partition the same 570 ps inside and keep 400 ps for the
+top's stage register and wire. Flat timing found every row of this budget met
+(run F02). In ``func`` the scan inputs and outputs carry only the ends of the
+chains, so they have almost no outside share. Sign-off asks for an output delay
+above 0 ps on ``scan_out*``, which is open (run T15).
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. Its mesh on M8 and M9 covers the
-outline and is to be fed at the bump positions listed in the hand-off, which
-sign-off uses as the power sources. You must place ``VDD`` and ``VSS`` bumps at
-those positions, which include positions over the two macro rows on either side
-of the spine, where the load is heaviest.
+The block's supplies are ``VDD`` and ``VSS``. Their pins are the block's M9
+straps, 4 um wide over the whole height: 28 of ``VDD`` with centres from
+x = 14.27 um and 29 of ``VSS`` from x = 4.27 um, each rail every 20 um (run
+H01). Under them an M8 mesh and M7 straps reach the partitions' M6 grids.
+
+Sign-off feeds the mesh at bumps on M9, which stand for the chip's bumps. You
+must place ``VDD`` and ``VSS`` bumps at these positions, since the drop figures
+below hold for them alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Rail
+     - Bumps
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 98
+     - 14.27 to 534.27, every 40
+     - 20 to 260, every 40
+   * - ``VSS``
+     - 84
+     - 24.27 to 544.27, every 40
+     - 40 to 240, every 40
+
+Each bump is taken as a 16 um pad with 15 feed points on its strap. The feed
+points stand under ``[power.sources]`` in ``signoff/anqing_stt.toml``, which
+``make anqing_stt-bumps`` writes from the mesh, and the hand-off keeps no copy
+of them.
 
 The block's static drop is held to 3% per rail from those bumps to any cell,
-0.75% in the partitions and 2.25% at the top. Any drop ahead of the bumps is the
-chip's. No IR run has been made yet.
+since the levels' drops add: 0.75% in the partitions and 2.25% at the top. Any
+drop ahead of the bumps is the chip's.
 
-The SRAM power is 20 mW per partition and 160 mW per block (estimates, from
-3.0 mW for each ``fakeram_256x64`` and 2.0 mW for each ``fakeram7_128x64``),
-or 2.56 W for 16 blocks. The logic power will come from the testbench's
-workload run and is not known yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Limit
+     - Measured (estimate)
+   * - ``stt_part``
+     - 0.75%
+     - 0.417%, 2.9 mV (run R15)
+   * - ``anqing_stt``
+     - 2.25%
+     - 1.79% on ``VDD`` (12.5 mV), 1.63% on ``VSS`` (run T15)
+
+On the testbench's workload the block draws 347.4 mW, of which the eight
+partitions take 341.0 mW (run T15), and a partition draws 42.6 mW, of which
+39.8 mW is in its SRAMs (run R15). For 16 blocks that is 5.6 W. The SRAMs'
+power rests on the estimates of 3.0 mW for each ``fakeram_256x64`` and 2.0 mW
+for each ``fakeram7_128x64``, so the power and drop figures are estimates.
 
 Process monitor keep-out
 ------------------------
@@ -266,8 +427,9 @@ Process monitor keep-out
 The block leaves a keep-out for the cluster's process monitor in its spine,
 8 x 40 um against the north row, centred on the channel between partitions 2
 and 3. It was planned at x = 400 to 440 um and y = 137 to 145 um, and lies at
-x = 406.98 to 446.98 um and y = 140.50 to 148.50 um in run T01's floorplan. It
-holds no cells and no routing on M1 to M6. The block's M7 signals and its M8
+x = 406.978 to 446.978 um and y = 141.310 to 149.310 um in the routed layout,
+as routing blockages on M1 to M6 and a placement blockage (run H01). It holds
+no cells and no routing on M1 to M6. The block's M7 signals and its M8
 and M9 mesh pass over it.
 
 The monitor's connections are not planned yet. Tell the block's owner which
@@ -281,10 +443,12 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 reached at the west edge. Chain ``k`` runs through segment ``k`` of the top's
 flops and then through chain ``k mod 2`` of partition ``k / 2`` (rounded
 down). A chain holds 2,894 partition flops and a top segment of 263 or 264
-flops, so 3,157 or 3,158 in all; ``scan_chains.txt`` in the hand-off gives the
-order. Every ``fab_clk`` flop stands at the west end and is stitched into
-chain 0 or 8, so ``scan_in[0]`` and ``scan_in[8]`` are timed against
-``fab_clk`` and the other scan inputs against ``core_clk``.
+flops, so 3,158 flops in the even chains and 3,157 in the odd ones (run H01).
+``anqing_stt_scan_chains.txt`` in the hand-off gives the order, and
+``stt_part_scan_chains.txt`` the partition's own two chains. Every ``fab_clk``
+flop stands at the west end and is stitched into chain 0 or 8, so
+``scan_in[0]`` and ``scan_in[8]`` are timed against ``fab_clk`` and the other
+scan inputs against ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -333,4 +497,29 @@ partition netlists differ by at most 300 cells each, and a chain may gain the
 ECO's new flop, so take the chain order and the timing models of the revision
 that you use. The top's netlist is frozen for the ECO, so the ``ID`` register
 reads the same in both revisions and software cannot tell them apart by it.
-The ECO revision has not been built yet.
+
+``make handoff-eco`` builds the ECO revision's views once its layouts stand
+in ``build/stt_part-eco/`` and ``build/anqing_stt-eco/``, and ``make
+handoff-check-eco`` checks them. Its constraints are compared with the ECO's
+sign-off runs where they exist in ``build/signoff/stt_part-eco/`` and
+``build/signoff/anqing_stt-eco/``, and otherwise with ``sdc/`` as sign-off
+reads it. The ECO revision has not been built yet, so none of its views exist
+and none of the figures in these notes are its own.
+
+Figures that are estimates
+--------------------------
+
+These figures rest on the partition's abstract or timing models, or on the
+SRAMs' estimated power and typical-only timing views:
+
+* The top's sign-off slack, clock figures and the port budgets that it
+  checks (run T15) see each partition through its timing models, which are
+  written without derates. Flat timing of the whole block reads the lane input
+  ``grp_ready`` about 20 ps slower than the top's sign-off does (run F02).
+* The outline, the pin positions and the top's DRC see the partition as its
+  abstract.
+* Every path into or out of an SRAM is timed from the SRAMs' typical view, with
+  10% derate either way at every corner. This holds for the partition's slack
+  (run R15). The partition's timing models at the slow and fast corners are
+  written from the same typical view, without the derate.
+* The power and static drop figures rest on 3.0 and 2.0 mW for each SRAM.
