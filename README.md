@@ -94,7 +94,12 @@ of the 7,000 lane ports on its own). `make checks` runs the project's own
 scripts (the four-state reset simulation, the scan shift simulation and the
 targets that the sign-off command does not measure), and `make flat-timing`
 times the whole hierarchy flat on the top's sign-off parasitics. `make
-signoff` does all of these in turn from a clean checkout. Everything is built
+signoff` does all of these in turn from a clean checkout. `make handoff` and
+`make handoff-eco` gather each revision's hand-off views (GDS, LEF, Liberty,
+netlists, SPEF, SDC and the routed databases) under `build/handoff/` without
+starting a layout stage, and `make handoff-check` reads them back and compares
+their constraints with sign-off's; the integration notes list the files and
+what is still open (run H01). Everything is built
 under `build/`. The flow repeats exactly at its fixed thread counts: two clean
 clones built both levels' netlists, DEF files, views and scan chains equal
 byte for byte to the signed-off build (run T15). `make signoff` itself has not
