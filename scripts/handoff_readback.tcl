@@ -123,7 +123,9 @@ if {$context eq "chip"} {
 }
 
 # Count loaded nets without parasitics
-# A driver whose net has no load is passed over, as the extraction passes it over.
+# A driver whose net has no load is passed over, as the extraction passes it
+# over. The loads are counted across the module hierarchy, since a net may end
+# at a module port that nothing inside reads.
 if {$context ne "abstract"} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set unannotated 0
@@ -146,7 +148,14 @@ if {$context ne "abstract"} {
             set driver [get_ports -quiet $name]
         }
         set net [get_nets -quiet -of_objects $driver]
-        if {![llength $net] || [llength [get_pins -of_objects $net]] > [llength [get_pins -quiet $name]]} {
+        if {![llength $net]} continue
+        set pins [get_pins -quiet -of_objects $net]
+        set loaded [expr {[llength $pins] > [llength [get_pins -quiet $name]]}]
+        if {$loaded && [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical == true"]]} {
+            with_output_to_variable report { report_net [get_full_name $net] }
+            set loaded [expr {![regexp {Number of loads: 0\M} $report]}]
+        }
+        if {$loaded} {
             incr unannotated
             if {$unannotated <= 10} { puts "readback: FAIL no parasitics on the loaded net of $name" }
         }
