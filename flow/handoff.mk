@@ -130,7 +130,8 @@ handoff-facts: $(HANDOFF)/base/MANIFEST.txt
 	@python3 scripts/handoff_facts.py --views $(HANDOFF)/base > $(HANDOFF)/base/work/facts.txt; status=$$?; \
 	  cat $(HANDOFF)/base/work/facts.txt; exit $$status
 handoff-facts-eco: $(HANDOFF)/eco/MANIFEST.txt
-	@python3 scripts/handoff_facts.py --views $(HANDOFF)/eco > $(HANDOFF)/eco/work/facts.txt; status=$$?; \
+	@python3 scripts/handoff_facts.py --views $(HANDOFF)/eco --bumps signoff/anqing_stt-eco.toml \
+	  > $(HANDOFF)/eco/work/facts.txt; status=$$?; \
 	  cat $(HANDOFF)/eco/work/facts.txt; exit $$status
 
 # Base views with one constraint file damaged by a fragment
