@@ -30,7 +30,7 @@ T14  6aabc86         anqing_stt  sign-off (stopped)        +10.0   0    +9.9   2
 T15  3c28697         anqing_stt  sign-off (FAIL)           +12.7   0    +11.2  2         0    3,707 um2
 F02  3c28697         both        flat timing               -5.8    -38  +11.2  \-        \-   \-
 E01  19bf80c         stt_part    ECO, routed               +92.6   0    +12.0  \-        0    9,247 um2
-H01  20c1717         both        hand-off (FAIL)           \-      \-   \-     \-        \-   \-
+H01  49e50ce         both        hand-off (FAIL)           \-      \-   \-     \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:

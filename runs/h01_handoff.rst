@@ -1,11 +1,12 @@
 H01: hand-off views of the base revision
 ========================================
 
-The base revision's hand-off was built with ``make handoff`` at commit
-``20c1717`` from the routed partition of R14 and R15 and the routed top of
-T15, and checked there with ``make handoff-check`` and ``make
-handoff-check-fault``. Its figures were read with ``make handoff-facts`` at
-``8a353a7``. Building the 24 views took 1 minute 47 seconds, the
+The base revision's hand-off was built with ``make handoff`` from the routed
+partition of R14 and R15 and the routed top of T15, and checked with ``make
+handoff-check`` and ``make handoff-check-fault``. The hand-off scripts were
+those of commit ``49e50ce``, and ``make handoff-facts`` those of ``1b0dc48``,
+on a branch that then stood on ``fe4460b``, so the constraints came from that
+commit's ``sdc/``. Building the 24 views took 1 minute 47 seconds, the
 checks 2 minutes 24 seconds. ``make handoff-eco`` stopped at once, since no
 ECO layout exists yet.
 
