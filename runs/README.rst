@@ -31,6 +31,7 @@ T15  3c28697         anqing_stt  sign-off (FAIL)           +12.7   0    +11.2  2
 F02  3c28697         both        flat timing               -5.8    -38  +11.2  \-        \-   \-
 E01  19bf80c         stt_part    ECO, routed               +92.6   0    +12.0  \-        0    9,247 um2
 H01  49e50ce         both        hand-off (FAIL)           \-      \-   \-     \-        \-   \-
+H02  801ec60         both        hand-off (PASS)           \-      \-   \-     \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -63,3 +64,6 @@ Records:
 - H01, the base revision's hand-off views, their read-back and the comparison
   of their constraints with sign-off's: ``h01_handoff.rst``. It fails on the
   module ``stt_clock_gate``, which both levels' netlists define.
+- H02, the hand-off views of both revisions from the rebuilt layouts, which
+  read back clean and whose constraints match sign-off's:
+  ``h02_handoff.rst``.
