@@ -8,12 +8,16 @@ hardened partitions (``stt_part``) and the top's own logic. Its ports, register
 map and the behaviour at them are given in the interface description. Its
 design, floorplan and budgets are given in the specification.
 
-The partition is signed off (run R15). The top is routed and its sign-off
-fails on one item, the scan outputs' output delay in ``func`` (run T15), and
-flat timing of the whole block misses setup by 5.8 ps at the slow corner on
-the lane input ``grp_ready`` (run F02). Each figure below names the run record
-that gave it, and figures that rest on the partition's abstract or on the SRAM
-estimates are marked as estimates.
+The partition was signed off on its earlier layout (run R15). On that layout
+the top's sign-off failed on one item, the scan outputs' output delay in
+``func`` (run T15), and flat timing of the whole block missed setup by 5.8 ps
+at the slow corner on the lane input ``grp_ready`` (run F02). Both levels have
+since been rebuilt with each level's modules named after the level and with
+new lane budgets, and the ECO revision has been built. The hand-off views of
+both revisions come from these layouts (run H02). Their sign-off is not
+recorded yet, so the sign-off figures below are those of the earlier layouts.
+Each figure names the run record that gave it, and figures that rest on the
+partition's abstract or on the SRAM estimates are marked as estimates.
 
 Hand-off
 --------
@@ -63,9 +67,9 @@ is missing. ``MANIFEST.txt`` in each folder holds the checksum of every view.
      - the top's segments joined with the partition's chains
 
 The parasitics are extracted from each level's routed DEF with the kit's
-rules and the platform's via resistances, as sign-off extracts them. For the
-base revision they equal the sign-off runs' parasitics line for line, apart
-from the name divider (run H01). ASAP7's rules describe one corner, so the
+rules and the platform's via resistances, as sign-off extracts them. For both
+revisions they equal the sign-off runs' parasitics line for line, apart from
+the name divider (run H02). ASAP7's rules describe one corner, so the
 slow, typical and fast files are alike.
 
 The constraints in ``sdc/`` take the mean clock arrival from the sign-off
@@ -73,11 +77,11 @@ command's SDC helper, which you do not have. The hand-off's SDC files read
 without it. They were written after the clock tree with all three corners
 loaded, so every port delay counts from one named reference register whose
 clock arrives nearest the mean at each corner. Sign-off picks such a register
-at each corner on its own. For the base revision, the hand-off constraints have
+at each corner on its own. For both revisions, the hand-off constraints have
 the same clocks, case analysis, exceptions, drivers, loads, derates and port
 delays as the sign-off runs in both modes at all three corners, and each
-reference register's early and late arrival lies within 2.7 ps of sign-off's
-(run H01). Each file names the SDC in ``sdc/`` that gives the reason for every
+reference register's early and late arrival lies within 1.0 ps of sign-off's
+(run H02). Each file names the SDC in ``sdc/`` that gives the reason for every
 exception.
 
 The hand-off holds no abstract or timing model of the top. You place the block
@@ -110,21 +114,19 @@ the sections below give.
      - Read-back
      - Constraints against sign-off
    * - base
-     - built (run H01)
-     - fails: both netlists define ``stt_clock_gate``
-     - match, largest reference gap 2.7 ps
+     - built (run H02)
+     - passes
+     - match, largest reference gap 0.8 ps
    * - ECO
-     - not built, no ECO layout yet
-     - not run
-     - not run
+     - built (run H02)
+     - passes
+     - match, largest reference gap 1.0 ps
 
-Both netlists of the base revision define a module ``stt_clock_gate``, with
-different ports. Loaded together, the partition's takes the place of the top's,
-and the top's descriptor-table clock gate ``gen_desc[0].u_base_gate`` loses its
-connections. Every other finding of the read-back follows from it, and with the
-partition's modules renamed the same read-back passes (run H01). Until each
-level's modules have names of their own, read the partition's netlist with its
-modules renamed, as the project's flat timing does.
+The first hand-off of the base revision (run H01) stopped because both
+netlists then defined a module ``stt_clock_gate`` with different ports, so that
+the partition's took the place of the top's. Synthesis now names each level's
+modules after the level, and both netlists load together. If you hold netlists
+of the earlier build, load them with the partition's modules renamed.
 
 The layout stages of the partition are ``stt_part-floorplan``, ``-scan``,
 ``-grid``, ``-place``, ``-route``, ``-stitch``, ``-cts``, ``-droute`` and
@@ -143,7 +145,7 @@ Instantiating the block
 Instantiate ``anqing_stt`` with no parameter override. The outline was planned
 as 560 x 265 um and is 569.214 x 273.510 um as built from the partition's
 abstract, with its origin at the south-west corner. The positions below are
-those of the routed layout of run T15 as the base hand-off holds it (run H01).
+those of both revisions' hand-off, which are the same (run H02).
 
 .. list-table::
    :header-rows: 1
@@ -155,19 +157,19 @@ those of the routed layout of run T15 as the base hand-off holds it (run H01).
      - Layers
    * - ``sm0_*``, ``sm4_*``
      - north, south
-     - x = 13.116 to 135.837
+     - x = 3.033 to 125.676
      - M3 and M5
    * - ``sm1_*``, ``sm5_*``
      - north, south
-     - x = 155.388 to 278.109
+     - x = 145.305 to 267.948
      - M3 and M5
    * - ``sm2_*``, ``sm6_*``
      - north, south
-     - x = 297.804 to 420.525
+     - x = 287.721 to 410.364
      - M3 and M5
    * - ``sm3_*``, ``sm7_*``
      - north, south
-     - x = 440.076 to 562.797
+     - x = 429.993 to 552.636
      - M3 and M5
    * - ``axi_*``
      - west
@@ -175,11 +177,11 @@ those of the routed layout of run T15 as the base hand-off holds it (run H01).
      - M4 and M6
    * - ``ahb_*``
      - west
-     - y = 132.560 to 148.304
+     - y = 131.792 to 148.304
      - M4 and M6
    * - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
      - west
-     - y = 136.284 to 140.752
+     - y = 131.580 to 138.064
      - M4 and M6
    * - ``scan_*``
      - west
@@ -260,38 +262,37 @@ off the scan chains.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The block's clock trees start at its clock pins. The figures are the mean
-clock arrival at each level's own registers, midway between early and late,
-from the sign-off runs R15 and T15 (run H01). A partition's registers add the
-partition's own tree behind the clock pin that the top's tree reaches.
+Each port budget counts from the clock arrival at one reference register of
+the level, whose arrival lies nearest the mean of the level's own registers.
+The hand-off constraints name it, and the figures below are its early and late
+arrival behind the level's clock pin, the same in both revisions (run H02). A
+partition's registers are clocked through the top's tree to the partition's
+clock pin and then through the partition's own tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 31 23 23 23
 
-   * - Clock and registers
+   * - Clock and level
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``core_clk``, the top's registers
-     - 604.0
-     - 437.7
-     - 341.1
-   * - ``fab_clk``, the top's registers
-     - 681.5
-     - 466.5
-     - 341.7
-   * - ``core_clk`` in a partition, from its clock pin
-     - 277.1
-     - 196.8
-     - 151.3
+   * - ``core_clk``, top
+     - 530.5 to 627.9
+     - 394.9 to 467.6
+     - 315.9 to 373.6
+   * - ``fab_clk``, top
+     - 614.0 to 707.2
+     - 421.3 to 483.2
+     - 309.4 to 353.2
+   * - ``core_clk``, partition
+     - 257.0 to 308.6
+     - 184.4 to 220.0
+     - 143.3 to 170.2
 
-The top's port delays count from a reference register near that mean, whose
-early and late arrivals the hand-off constraints use at each corner. For
-``core_clk`` it is ``u_pwt/mask[5][7]$_DFFE_PP_``, at 556.9 and 651.1 ps (SS),
-403.6 and 471.9 ps (TT) and 314.6 and 367.4 ps (FF). Your tree must bring
-``core_clk`` to the block's pin that much earlier than to the SMs, so that the
-SMs' registers and the block's port registers are clocked together.
+Your tree must bring ``core_clk`` to the block's pin earlier than to the SMs by
+the top's figure, so that the SMs' registers and the block's port registers
+are clocked together.
 
 Port budgets
 ------------
@@ -315,12 +316,18 @@ shows.
      - Outside
      - Inside
      - Inside taken by
-   * - ``smN_req_*``, ``smN_grp_*``
+   * - ``smN_req_*``, ``smN_grp_*`` inputs
      - ``core_clk``
      - ``func``
      - 400 ps
      - 570 ps
-     - the partition, all of it
+     - the partition 480 ps, the top 90 ps
+   * - ``smN_req_*``, ``smN_grp_*`` outputs
+     - ``core_clk``
+     - ``func``
+     - 400 ps
+     - 570 ps
+     - the partition 550 ps, the top 20 ps
    * - ``axi_*``
      - ``core_clk``
      - ``func``
@@ -336,7 +343,7 @@ shows.
    * - ``scan_in*``, ``scan_out*``
      - both
      - ``func``
-     - 100 ps in, 0 ps out
+     - 100 ps in, 50 ps out
      - the rest
      - the chains' ends
    * - ``scan_*``, ``scan_en``
@@ -346,22 +353,23 @@ shows.
      - 5.93 to 5.97 ns
      - both levels
 
-The SM abuts the block at the partition's lane pins. The partition's own
-constraints give every one of its ports 60% of the period inside, less the
-uncertainty, and 400 ps outside, so for the lane ports the top keeps no share.
-Its port buffer and 2 um of strip wire between the block's pin and the
-partition's are counted by neither level. Flat timing found the outside part
-of ``grp_ready`` at 467.8 ps at SS, and setup missing by up to 5.8 ps in six of
-the eight partitions (run F02). This is open. Until it is closed, hold your
-logic on ``smN_grp_ready`` to 394 ps at the slow corner.
+The SM abuts the block at the partition's lane pins, and the top's port buffer
+and 2 um of strip wire lie between the block's pin and the partition's. The
+partition's own constraints give its lane inputs 51% of the period inside and
+its lane outputs 58%, each less the uncertainty, so the top keeps 90 ps of a
+lane input's outside share and 20 ps of a lane output's. The split follows flat timing of the earlier layouts, which gave
+the lane ports no share at the top and found the buffer, strip and clock
+offset at 68 ps, with setup missing by up to 5.8 ps on ``grp_ready`` (run F02).
+Flat timing of the rebuilt layouts is not recorded yet.
 
 Between the top and each partition, the spine ports (``walk_req_*``,
 ``walk_done_*``, ``ctl_*``, ``stat_*``, ``core_rst_n``, and ``scan_*`` in
-``func``) give the partition the same 570 ps inside and keep 400 ps for the
-top's stage register and wire. Flat timing found every row of this budget met
-(run F02). In ``func`` the scan inputs and outputs carry only the ends of the
-chains, so they have almost no outside share. Sign-off asks for an output delay
-above 0 ps on ``scan_out*``, which is open (run T15).
+``func``) give the partition 570 ps inside and keep 400 ps for the top's stage
+register and wire. On the earlier layouts flat timing found every row of this
+budget met (run F02). In ``func`` the scan inputs and outputs carry only the
+ends of the chains, so they have little outside share. The 50 ps on
+``scan_out*`` answers sign-off's demand for an output delay above 0 ps, on
+which the top's sign-off of the earlier layout failed (run T15).
 
 Power
 -----
@@ -369,7 +377,7 @@ Power
 The block's supplies are ``VDD`` and ``VSS``. Their pins are the block's M9
 straps, 4 um wide over the whole height: 28 of ``VDD`` with centres from
 x = 14.27 um and 29 of ``VSS`` from x = 4.27 um, each rail every 20 um (run
-H01). Under them an M8 mesh and M7 straps reach the partitions' M6 grids.
+H02). Under them an M8 mesh and M7 straps reach the partitions' M6 grids.
 
 Sign-off feeds the mesh at bumps on M9, which stand for the chip's bumps. You
 must place ``VDD`` and ``VSS`` bumps at these positions, since the drop figures
@@ -399,7 +407,8 @@ of them.
 
 The block's static drop is held to 3% per rail from those bumps to any cell,
 since the levels' drops add: 0.75% in the partitions and 2.25% at the top. Any
-drop ahead of the bumps is the chip's.
+drop ahead of the bumps is the chip's. The figures below were measured on the
+earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +437,7 @@ The block leaves a keep-out for the cluster's process monitor in its spine,
 8 x 40 um against the north row, centred on the channel between partitions 2
 and 3. It was planned at x = 400 to 440 um and y = 137 to 145 um, and lies at
 x = 406.978 to 446.978 um and y = 141.310 to 149.310 um in the routed layout,
-as routing blockages on M1 to M6 and a placement blockage (run H01). It holds
+as routing blockages on M1 to M6 and a placement blockage (run H02). It holds
 no cells and no routing on M1 to M6. The block's M7 signals and its M8
 and M9 mesh pass over it.
 
@@ -443,7 +452,8 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 reached at the west edge. Chain ``k`` runs through segment ``k`` of the top's
 flops and then through chain ``k mod 2`` of partition ``k / 2`` (rounded
 down). A chain holds 2,894 partition flops and a top segment of 263 or 264
-flops, so 3,158 flops in the even chains and 3,157 in the odd ones (run H01).
+flops, so 3,158 flops in the even chains and 3,157 in the odd ones, in both
+revisions (run H02).
 ``anqing_stt_scan_chains.txt`` in the hand-off gives the order, and
 ``stt_part_scan_chains.txt`` the partition's own two chains. Every ``fab_clk``
 flop stands at the west end and is stitched into chain 0 or 8, so
@@ -492,19 +502,19 @@ how a lane whose tile coordinate does not fit its 8-bit key field is handled:
   still counted.
 
 The ECO revision keeps the outline, the pins and their positions, the power
-source positions, the port budgets and the number of scan chains. Its
-partition netlists differ by at most 300 cells each, and a chain may gain the
-ECO's new flop, so take the chain order and the timing models of the revision
-that you use. The top's netlist is frozen for the ECO, so the ``ID`` register
+source positions, the port budgets and the scan chains. Its top is the base
+top's layout and netlist, the partition's abstract is the base's, and the
+chains run as the base's (run H02). The partition's netlist may differ by up
+to 300 cells, so take the partition's netlist, parasitics and timing models of
+the revision that you use. The top's netlist is frozen for the ECO, so the ``ID`` register
 reads the same in both revisions and software cannot tell them apart by it.
 
-``make handoff-eco`` builds the ECO revision's views once its layouts stand
-in ``build/stt_part-eco/`` and ``build/anqing_stt-eco/``, and ``make
+``make handoff-eco`` builds the ECO revision's views from
+``build/stt_part-eco/`` and ``build/anqing_stt-eco/``, and ``make
 handoff-check-eco`` checks them. Its constraints are compared with the ECO's
-sign-off runs where they exist in ``build/signoff/stt_part-eco/`` and
-``build/signoff/anqing_stt-eco/``, and otherwise with ``sdc/`` as sign-off
-reads it. The ECO revision has not been built yet, so none of its views exist
-and none of the figures in these notes are its own.
+sign-off runs in ``build/signoff/stt_part-eco/`` and
+``build/signoff/anqing_stt-eco/`` where they stand, and otherwise with
+``sdc/`` as sign-off reads it.
 
 Figures that are estimates
 --------------------------
@@ -513,13 +523,14 @@ These figures rest on the partition's abstract or timing models, or on the
 SRAMs' estimated power and typical-only timing views:
 
 * The top's sign-off slack, clock figures and the port budgets that it
-  checks (run T15) see each partition through its timing models, which are
-  written without derates. Flat timing of the whole block reads the lane input
-  ``grp_ready`` about 20 ps slower than the top's sign-off does (run F02).
+  checks see each partition through its timing models. Those of run T15 were
+  written without derates, and flat timing read the lane input ``grp_ready``
+  about 20 ps slower than the top's sign-off did (run F02). The rebuilt
+  partition's models keep the derates.
 * The outline, the pin positions and the top's DRC see the partition as its
   abstract.
 * Every path into or out of an SRAM is timed from the SRAMs' typical view, with
   10% derate either way at every corner. This holds for the partition's slack
-  (run R15). The partition's timing models at the slow and fast corners are
-  written from the same typical view, without the derate.
+  (run R15) and for the partition's timing models at the slow and fast
+  corners, which are written from the same typical view.
 * The power and static drop figures rest on 3.0 and 2.0 mW for each SRAM.
