@@ -98,8 +98,8 @@ signoff` does all of these in turn from a clean checkout. `make handoff` and
 `make handoff-eco` gather each revision's hand-off views (GDS, LEF, Liberty,
 netlists, SPEF, SDC and the routed databases) under `build/handoff/` without
 starting a layout stage, and `make handoff-check` reads them back and compares
-their constraints with sign-off's; the integration notes list the files and
-what is still open (run H01). Everything is built
+their constraints with sign-off's. The integration notes list the files, and
+run H02 records the last hand-off of both revisions. Everything is built
 under `build/`. The flow repeats exactly at its fixed thread counts: two clean
 clones built both levels' netlists, DEF files, views and scan chains equal
 byte for byte to the signed-off build (run T15). `make signoff` itself has not
