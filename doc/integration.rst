@@ -91,7 +91,7 @@ tool reads the ``.odb`` files, so give other tools the DEF. The SRAMs are
 empty cells in both GDS files, and their layout must be merged at chip
 assembly.
 
-Three checks cover a revision's views. ``make handoff-readback`` reads every
+Two checks cover a revision's views. ``make handoff-readback`` reads every
 view back in fresh sessions, one for each corner: both netlists together with
 both levels' parasitics and the top's constraints, the partition alone with its
 own, and the top's netlist with the partition's abstract and timing model. It
@@ -133,8 +133,10 @@ The layout stages of the partition are ``stt_part-floorplan``, ``-scan``,
 ``-final``, each building on the one before, and ``stt_part-views`` writes its
 abstract and timing models. The top has the same names, and an
 ``anqing_stt-eco`` stage, which closes hold on the routed layout, before
-``anqing_stt-final``. ``make stt_part-signoff`` and ``make
-anqing_stt-signoff`` run the sign-off command on each level's GDS, and ``make
+``anqing_stt-final``. The ECO revision is built by ``make stt_part-eco-final
+stt_part-eco-views anqing_stt-eco-final`` on the base's layouts. ``make
+stt_part-signoff`` and ``make anqing_stt-signoff`` run the sign-off command on
+each level's GDS, the ``-eco-signoff`` forms on the ECO revision's, and ``make
 checks`` runs the project's own sign-off scripts.
 
 The corners are SS at 0.63 V and 100 C (slow), FF (fast) and TT (typical).
@@ -303,7 +305,7 @@ outside share is the time that your logic may take on the far side. The share
 inside the block is the period less the outside share and the setup
 uncertainty (30 ps on ``core_clk``, 75 ps on ``fab_clk``). The budgets assume a
 ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at each pin. The hand-off
-constraints carry these values, as the comparison with sign-off in run H01
+constraints carry these values, as the comparison with sign-off in run H02
 shows.
 
 .. list-table::
@@ -357,10 +359,11 @@ The SM abuts the block at the partition's lane pins, and the top's port buffer
 and 2 um of strip wire lie between the block's pin and the partition's. The
 partition's own constraints give its lane inputs 51% of the period inside and
 its lane outputs 58%, each less the uncertainty, so the top keeps 90 ps of a
-lane input's outside share and 20 ps of a lane output's. The split follows flat timing of the earlier layouts, which gave
-the lane ports no share at the top and found the buffer, strip and clock
-offset at 68 ps, with setup missing by up to 5.8 ps on ``grp_ready`` (run F02).
-Flat timing of the rebuilt layouts is not recorded yet.
+lane input's outside share and 20 ps of a lane output's. The split follows
+flat timing of the earlier layouts, which gave the lane ports no share at the
+top and found the buffer, strip and clock offset at 68 ps, with setup missing
+by up to 5.8 ps on ``grp_ready`` (run F02). Flat timing of the rebuilt layouts
+is not recorded yet.
 
 Between the top and each partition, the spine ports (``walk_req_*``,
 ``walk_done_*``, ``ctl_*``, ``stat_*``, ``core_rst_n``, and ``scan_*`` in
