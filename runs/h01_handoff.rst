@@ -116,9 +116,9 @@ level's modules names of their own; the hand-off takes the netlists as built.
 Fault runs
 ----------
 
-::
+The read-back named the layout tool's warning on the port ``req_w`` in
+``stt_part_func.sdc``, and the comparison named the extra exception::
 
-   FAIL stt_part_func.sdc: [WARNING STA-0366] port 'req_w' not found. Near it: req_x[0] req_x[1] req_x[2].
    fault: the read-back stopped at the constraint on the missing port req_w
    constraints: FAIL anqing_stt func slow: exceptions: only the hand-off has set_false_path -from [get_ports {ahb_hsel}]
    fault: the comparison stopped at the exception that sign-off lacks
