@@ -162,8 +162,7 @@ def run_session(command, views, out, context, corner, threads):
     text = log.read_text(errors="replace")
     lines = [line[len("readback: "):] for line in text.splitlines() if line.startswith("readback: ")]
     for line in lines:
-        if not line.startswith("note "):
-            print(f"  {line}", flush=True)
+        print(f"  {line}", flush=True)
     found = re.search(rf"^readback: {context} {corner} findings (\d+)$", text, re.M)
     if not found:
         return None, [f"{context} {corner}: the session ended with status {status} before its count, see {log}"]

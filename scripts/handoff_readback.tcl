@@ -28,8 +28,6 @@ set part [level_settings stt_part {cell_vts macro_masters}]
 set top [level_settings anqing_stt {cell_vts}]
 
 # Run one read, print what it read and count its warnings and errors
-# Library warnings are only printed: the SRAMs have a typical view alone,
-# which the timer warns about when the view stands for another corner.
 proc read_view {kind what command} {
     if {[catch {tee -quiet -variable text $command} message]} {
         append text "\nERROR $message"
@@ -37,10 +35,6 @@ proc read_view {kind what command} {
     set count 0
     foreach line [split $text \n] {
         if {![regexp -nocase {^\s*\[?(warning|error)} $line]} continue
-        if {$kind eq "library" && ![regexp -nocase {^\s*\[?error} $line]} {
-            puts "readback: note $line"
-            continue
-        }
         puts "readback: FAIL $what: $line"
         incr count
     }
