@@ -95,9 +95,10 @@ Two checks cover a revision's views. ``make handoff-readback`` reads every
 view back in fresh sessions, one for each corner: both netlists together with
 both levels' parasitics and the top's constraints, the partition alone with its
 own, and the top's netlist with the partition's abstract and timing model. It
-stops on any warning while reading a netlist, parasitics or constraints, on a
-loaded net without parasitics, on a module that both netlists define, and on
-a pin that the partition's netlist, abstract and timing models do not share.
+stops on any warning or error while reading a view, on a loaded net without
+parasitics, on a module that both netlists define, on a pin that the
+partition's netlist, abstract and timing models do not share, and on a top GDS
+that does not hold eight partitions of the abstract's size.
 ``make handoff-constraints`` compares the constraints with sign-off's as
 described above, and ``make handoff-check`` runs both. The ``-eco`` forms of
 each target check the ECO revision. ``make handoff-check-fault`` shows that a

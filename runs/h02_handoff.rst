@@ -42,7 +42,9 @@ abstract    base, ECO  0          SS, TT, FF
    readback: PASS every view read back without a missing object
 
 No module name is defined by both netlists any more, so the clash of run H01
-is gone.
+is gone. The read-back of both revisions and its fault run were repeated at
+commit ``8207195``, which also stops on a library's warning, with the same
+results.
 
 Parasitics and constraints
 --------------------------
