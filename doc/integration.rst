@@ -454,11 +454,10 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 reached at the west edge. Chain ``k`` runs through segment ``k`` of the top's
-flops and then through chain ``k mod 2`` of partition ``k / 2`` (rounded
-down). A chain holds 2,894 partition flops and a top segment of 263 or 264
-flops, so 3,158 flops in the even chains and 3,157 in the odd ones, in both
-revisions (run H02).
-``anqing_stt_scan_chains.txt`` in the hand-off gives the order, and
+flops and then through chain ``k mod 2`` of partition ``k / 2`` (rounded down).
+A chain holds 2,894 partition flops and a top segment of 263 or 264 flops, so
+3,158 flops in the even chains and 3,157 in the odd ones, in both revisions
+(run H02). ``anqing_stt_scan_chains.txt`` in the hand-off gives the order, and
 ``stt_part_scan_chains.txt`` the partition's own two chains. Every ``fab_clk``
 flop stands at the west end and is stitched into chain 0 or 8, so
 ``scan_in[0]`` and ``scan_in[8]`` are timed against ``fab_clk`` and the other
@@ -508,10 +507,11 @@ how a lane whose tile coordinate does not fit its 8-bit key field is handled:
 The ECO revision keeps the outline, the pins and their positions, the power
 source positions, the port budgets and the scan chains. Its top is the base
 top's layout and netlist, the partition's abstract is the base's, and the
-chains run as the base's (run H02). The partition's netlist may differ by up
-to 300 cells, so take the partition's netlist, parasitics and timing models of
-the revision that you use. The top's netlist is frozen for the ECO, so the ``ID`` register
-reads the same in both revisions and software cannot tell them apart by it.
+chains run as the base's (run H02). The partition's netlist may differ by up to
+300 cells, so take the partition's netlist, parasitics and timing models of the
+revision that you use. The top's netlist is frozen for the ECO, so the ``ID``
+register reads the same in both revisions and software cannot tell them apart
+by it.
 
 ``make handoff-eco`` builds the ECO revision's views from
 ``build/stt_part-eco/`` and ``build/anqing_stt-eco/``, and ``make
