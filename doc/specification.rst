@@ -288,7 +288,7 @@ clock gate of the held matrix instead of its flops. The loop must keep 150 ps
 of setup slack at the slow corner after routing, for the ECO. With ideal clocks
 it had +158 ps after placement (run P06) and +165 ps after global route (run
 P05). After routing, the flow's timing of the routed partition without its
-aim's margins gave +316.6 ps (run R16).
+aim's margins gave +322.5 ps (run R16).
 
 Leaf and directory caches
 ~~~~~~~~~~~~~~~~~~~~~~~~~

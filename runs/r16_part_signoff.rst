@@ -34,10 +34,14 @@ Synthesized cells (sign-off's count)   22,628         22,802
 Routed cells (fill and taps aside)     31,216         31,750
 Setup at SS, signed off                +97.3 ps       +93.5 ps
 Hold at FF, signed off                 +12.0 ps       +12.4 ps
-Grouping loop at SS (flow, plain)      +308 ps        +316.6 ps
+Grouping loop at SS (flow, plain)      +308 ps        +322.5 ps
 Static drop, VDD                       0.417%         0.417%
 Wire length                            206,030 um     219,254 um
 =====================================  =============  =============
+
+The loop figure of R16 is the layout tool's plain timing of the routed base
+as the ECO stage reads it (run E02); R15's came from an own session on
+sign-off's parasitics.
 
 The worst setup path is still ``grp_ready`` into the group port's tag
 register, now against 490 ps outside. Its inside part fell from 376 ps to
