@@ -6,6 +6,10 @@ ECO_TOP_BUILD = $(BUILD)/anqing_stt-eco
 ECO_ENV = FLOW_LEVEL=stt_part FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_HOOKS=$(PNR_HOOKS)
 
+# Files that the base's final stages write beside their databases
+$(BUILD)/stt_part/final.spef $(BUILD)/stt_part/scan_chains.txt: $(BUILD)/stt_part/final.odb ;
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/scan_segments.txt: $(TOP_BUILD)/final.odb ;
+
 # ECO stage of the partition, on its base's final layout
 # A base built earlier is kept as it is when make is told that its databases
 # are old (make -o build/stt_part/final.odb -o build/stt_part/stt_part.lef).
