@@ -142,15 +142,11 @@ $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/final.odb $(PART_CHAINS) flow/anqing_
 	@python3 flow/anqing_stt/chains.py --segments $(TOP_BUILD)/scan_segments.txt --partition $(PART_CHAINS) --out $@
 
 # Layout stream with the kit's cells and the partitions' layout
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PART_GDS) $(PART_LEF) flow/anqing_stt/gds.py
-	@echo "flow: anqing_stt layout stream"
-	@python3 flow/anqing_stt/gds.py --def $(TOP_BUILD)/final.def --top anqing_stt --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_LEF)) \
-	  $(addprefix --gds ,$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)) \
-	  --block stt_part=$(PART_GDS) --black-box 'fakeram.*' --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
-	@grep '^gds:' $(TOP_BUILD)/logs/gds.log
+MACRO_LEF_anqing_stt = $(PART_LEF)
+BLOCKS_anqing_stt = stt_part=$(PART_GDS)
+BLACK_BOXES_anqing_stt = fakeram.*
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PART_GDS) $(PART_LEF) flow/common/gds.py
+	$(call write_gds,anqing_stt)
 
 # Picture of the routed top, without the supply grid
 runs/pictures/anqing_stt.png: $(TOP_BUILD)/final.odb flow/anqing_stt/picture.tcl

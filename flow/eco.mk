@@ -68,9 +68,9 @@ $(ECO_TOP_BUILD)/scan_chains.txt: $(ECO_TOP_BUILD)/final.odb $(ECO_BUILD)/final.
 	else echo "scan: the ECO top's chains differ from $(TOP_BUILD)/scan_chains.txt"; exit 1; fi
 
 # Layout stream of the ECO top, with the ECO partition's layout
-$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/stt_part.lef flow/anqing_stt/gds.py
+$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/stt_part.lef flow/common/gds.py
 	@echo "flow: anqing_stt ECO layout stream"
-	@python3 flow/anqing_stt/gds.py --def $(ECO_TOP_BUILD)/final.def --top anqing_stt --tech $(KIT_TECH) \
+	@python3 flow/common/gds.py --def $(ECO_TOP_BUILD)/final.def --top anqing_stt --tech $(KIT_TECH) \
 	  $(addprefix --lef ,$(KIT_LEF) $(ECO_BUILD)/stt_part.lef) $(addprefix --gds ,$(KIT_GDS)) \
 	  --block stt_part=$(ECO_BUILD)/final.gds --black-box 'fakeram.*' --out $@ > $(ECO_TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_BUILD)/logs/gds.log; exit 1; }

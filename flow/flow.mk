@@ -43,6 +43,17 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
+# Write the layout stream of a level's final layout, with the kit's cells as
+# instances and each hardened block's own layout
+define write_gds
+	@echo "flow: $(1) layout stream"
+	@python3 flow/common/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(KIT_TECH) \
+	  $(addprefix --lef ,$(KIT_LEF) $(MACRO_LEF_$(1))) $(addprefix --gds ,$(KIT_GDS)) $(addprefix --block ,$(BLOCKS_$(1))) \
+	  --black-box '$(BLACK_BOXES_$(1))' --out $@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/$(1)/logs/gds.log
+endef
+
 # Run a layout stage script
 define run_stage
 	@mkdir -p $(@D)/logs
@@ -117,14 +128,9 @@ $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/8_route.odb flow/common/final.tcl flow/
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)
 
-# Layout stream of the final layout, with the kit's cells as instances
+# Layout stream of the final layout
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py
-	@echo "flow: $(1) layout stream"
-	@python3 flow/common/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(KIT_TECH) \
-	  $$(addprefix --lef ,$(KIT_LEF) $(MACRO_LEF_$(1))) $$(addprefix --gds ,$(KIT_GDS)) \
-	  --black-box '$(BLACK_BOXES_$(1))' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
-	@grep '^gds:' $(BUILD)/$(1)/logs/gds.log
+	$$(call write_gds,$(1))
 
 # Timing views, one corner a session, and the abstract of the routed layout
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/common/views.tcl $(FLOW_COMMON) $(call level_sdc,$(1))
