@@ -97,8 +97,7 @@ LATE_VIEWS = $(PART_VIEWS)
 endif
 LATE_VIEW_FILES = $(foreach corner,slow typical fast,$(LATE_VIEWS)/stt_part_$(corner).lib)
 LATE_ENV = $(TOP_ENV) PART_VIEWS=$(LATE_VIEWS) PART_VIEW_KIND=$(TOP_VIEWS) PART_LIB=$(LATE_VIEWS)/stt_part_slow.lib
-LATE_COMMON = $(TOP_COMMON) flow/anqing_stt/report.tcl flow/anqing_stt/stage.tcl flow/anqing_stt/closure.tcl \
-	$(LATE_VIEW_FILES)
+LATE_COMMON = $(TOP_COMMON) flow/anqing_stt/report.tcl flow/anqing_stt/stage.tcl $(LATE_VIEW_FILES)
 PART_GDS ?= $(BUILD)/stt_part/final.gds
 PART_CHAINS ?= $(BUILD)/stt_part/scan_chains.txt
 

@@ -80,7 +80,7 @@ $(HANDOFF)/%/$(1)_$(2).sdc: $(HANDOFF)/%/$(1).odb $(foreach corner,$(HANDOFF_COR
 	@grep '^handoff: wrote\|^handoff: reference' $(HANDOFF)/$$*/work/$(1)_$(2).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,stt_part,$(mode),)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,anqing_stt,$(mode),$(HANDOFF_PART_VIEWS) flow/anqing_stt/stage.tcl)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,anqing_stt,$(mode),$(HANDOFF_PART_VIEWS) flow/anqing_stt/setup.tcl)))
 
 # Whole scan chains, the top's segments joined with the revision's partition chains
 $(HANDOFF)/%/anqing_stt_scan_chains.txt: $(HANDOFF)/%/work/anqing_stt_scan_segments.txt $(HANDOFF)/%/stt_part_scan_chains.txt \

@@ -9,12 +9,7 @@ set out $build_dir
 puts "constraints: $level $mode at the $corner corner"
 
 # Read the libraries of this corner, the partition's views at the top
-if {$level eq "anqing_stt"} {
-    source flow/anqing_stt/stage.tcl
-    read_top_libraries [list $corner]
-} else {
-    read_corner_libraries [list $corner]
-}
+read_corner_libraries [list $corner]
 set libraries $corner_libraries($corner)
 
 # Read the routed database with one scene for each set of constraints

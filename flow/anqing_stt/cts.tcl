@@ -1,9 +1,8 @@
 # anqing_stt clock tree
 
 source flow/common/setup.tcl
-source flow/anqing_stt/report.tcl
 source flow/anqing_stt/stage.tcl
-open_top_stage 6_stitch $repair_corners
+open_stage_modes 6_stitch $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -23,7 +22,7 @@ set_propagated_clock [all_clocks]
 # Time the ports against the built tree, with its wires estimated
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_top_modes
+read_mode_constraints
 estimate_parasitics -placement
 
 # Delay the fab_clk tree to the latency of the core_clk tree
@@ -70,7 +69,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement
 global_connect
-check_top_stage
+check_stage
 
 estimate_parasitics -placement
 report_top_stage 7_cts

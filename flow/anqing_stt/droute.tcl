@@ -1,10 +1,9 @@
 # anqing_stt routing
 
 source flow/common/setup.tcl
-source flow/anqing_stt/report.tcl
 source flow/anqing_stt/stage.tcl
 set ::clock_tree_built 1
-open_top_stage 7_cts $repair_corners
+open_stage_modes 7_cts $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 unset_dont_use $hold_cells
@@ -27,21 +26,21 @@ check_placement
 global_route -end_incremental
 
 # Route in detail
-detailed_route -output_drc $build_dir/reports/$route_drc_report
+detailed_route -output_drc $build_dir/reports/8_route_drc.rpt
 
 # Repair on extracted wires where the tool can route again after each round
 run_hook routed_repair
 
 # Route the nets that the checker still marks once more
-reroute_marked_nets $build_dir/reports/8_route_check.rpt
+reroute_marked_nets $build_dir/reports/8_route_check.rpt $build_dir/reports/8_route_drc.rpt
 
 global_connect
 check_placement
-check_top_stage
+check_stage
 
 # Save before extraction, which drops the router's patches, then time the routed wires
 save_stage 8_route
-time_routed_top $build_dir/8_route.spef
+time_extracted $build_dir/8_route.spef
 report_top_stage 8_route
 report_scenes 8_route
 report_top_clocks 8_route

@@ -1,10 +1,9 @@
 # anqing_stt hold closure on the routed layout
 
 source flow/common/setup.tcl
-source flow/anqing_stt/report.tcl
 source flow/anqing_stt/stage.tcl
 set ::clock_tree_built 1
-open_top_stage 8_route $repair_corners
+open_stage_modes 8_route $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $extraction_rules
 unset_dont_use $hold_cells
@@ -13,7 +12,7 @@ unset_dont_use $hold_cells
 # The layout tool's own estimate of sign-off counts crosstalk, which sign-off
 # leaves out, so it reads hold at the AXI4 and scan inputs tens of picoseconds
 # worse and finds no room for hold buffers within its setup estimate (run T13).
-time_routed_top $build_dir/9_eco_before.spef
+time_extracted $build_dir/9_eco_before.spef
 run_hook plain_timing
 report_scenes 9_eco_before
 
@@ -21,15 +20,15 @@ report_scenes 9_eco_before
 run_hook routed_hold
 
 # Route the nets that the checker still marks once more
-reroute_marked_nets $build_dir/reports/9_eco_check.rpt
+reroute_marked_nets $build_dir/reports/9_eco_check.rpt $build_dir/reports/9_eco_drc.rpt
 
 global_connect
 check_placement
-check_top_stage
+check_stage
 save_stage 9_eco
 
 # Time the result in every scene as sign-off does
-time_routed_top $build_dir/9_eco.spef
+time_extracted $build_dir/9_eco.spef
 run_hook plain_timing
 report_top_stage 9_eco
 report_scenes 9_eco

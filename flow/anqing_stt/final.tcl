@@ -1,19 +1,18 @@
 # anqing_stt final layout
 
 source flow/common/setup.tcl
-source flow/anqing_stt/report.tcl
 source flow/anqing_stt/stage.tcl
 set ::clock_tree_built 1
-open_top_stage 9_eco $repair_corners
+open_stage_modes 9_eco $repair_corners
 
 # Fill the rows
-filler_placement $fill_cells
+filler_placement $filler_cells
 global_connect
 check_placement
 
 # Save the layout before extraction, which drops the router's patches
 save_stage final
-write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/final.v
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $build_dir/final.v
 
 # Trace the chains in the final netlist against their stitched order
 set stitched [dict create]
@@ -36,10 +35,10 @@ foreach chain $chains {
 write_scan_segments $chains $build_dir/scan_segments.txt
 
 # Count routing violations
-puts "flow: [count_violations $build_dir/reports/final_check.rpt] routing violations"
+puts "flow: [count_route_violations $build_dir/reports/final_check.rpt] routing violations"
 
 # Extract and time each scene as sign-off does
-time_routed_top $build_dir/final.spef
+time_extracted $build_dir/final.spef
 run_hook plain_timing
 report_top_stage final
 report_scenes final

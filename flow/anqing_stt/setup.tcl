@@ -2,17 +2,21 @@
 
 set top anqing_stt
 set flow_sdc sdc/anqing_stt_func.sdc
+set flow_modes {func sdc/anqing_stt_func.sdc shift sdc/anqing_stt_shift.sdc}
 set macro_masters {stt_part}
 set partition_master stt_part
 
 # Partition views
 # The abstract and the slow timing view come from the partition's placed
 # database. An empty timing view leaves the partition a black box in synthesis.
+# After placement, each corner's view comes from the views that the make rules
+# chose, placed or routed.
 proc macro_lef {master} { return $::env(PART_LEF) }
 proc macro_liberty {master} {
     if {[info exists ::env(PART_LIB)]} { return $::env(PART_LIB) }
     return ""
 }
+proc macro_liberty_at {master corner} { return $::env(PART_VIEWS)/stt_part_$corner.lib }
 
 # Synthesis
 set cell_vts {R L SL}
@@ -86,3 +90,47 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 set port_buffer BUFx2_ASAP7_75t_R
+
+# Scan chains, stitched after placement
+# Synchronizer first stages stay off the chains. Each chain starts with its
+# fab_clk flops, and a lock-up latch on fab_clk hands over to core_clk.
+set scan_in_ports {}
+set scan_out_ports {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_in_ports scan_in\[$chain\]
+    lappend scan_out_ports scan_out\[$chain\]
+}
+set scan_skip {*/meta*}
+set scan_column_width 2.5
+set scan_lockup_clock fab_clk
+# The constraints time the scan inputs of these chains, which the west end's
+# fab_clk flops head, against fab_clk.
+set scan_fab_chains {0 8}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree and repair
+# The hold margin covers the few picoseconds by which the partitions' views
+# read hold better than flat timing.
+set repair_corners {slow fast}
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_delay_limit 60
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 30
+set setup_margin 5
+set hold_margin 5
+set routed_hold_margin 3
+
+# Routing
+# After extraction the modes are read again, so that the port delays count
+# from the mean clock arrival on the extracted wires.
+set recount_port_delays 1
+
+# Hold closure on the routed layout
+# The margins cover the few picoseconds by which the flow's extraction and
+# sign-off's read setup and hold apart.
+set eco_setup_margin 10
+set eco_hold_margin 6

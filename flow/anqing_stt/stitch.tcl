@@ -1,7 +1,6 @@
 # anqing_stt scan chain stitching
 
 source flow/common/setup.tcl
-source flow/anqing_stt/report.tcl
 source flow/anqing_stt/stage.tcl
 open_stage 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers

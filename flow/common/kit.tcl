@@ -29,8 +29,10 @@ proc cell_liberty {vt} {
 }
 
 # Macro views
+# The SRAMs have one Liberty file, which serves every timing corner.
 proc macro_lef {master} { return $::platform_dir/lef/$master.lef }
 proc macro_liberty {master} { return $::platform_dir/lib/NLDM/$master.lib }
+proc macro_liberty_at {master corner} { return [macro_liberty $master] }
 
 # Liberty of a Vt flavour at a process corner (SS, TT, FF)
 # The FF corner ships a second release of one cell family with the same cells, so only the first is read.

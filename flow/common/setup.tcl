@@ -60,13 +60,33 @@ proc save_stage {name} {
 }
 
 # Stop on an open path, a misplaced macro or a cell off the supplies
+# Once the port delays count from a reference pin, the layout tool lists every
+# input that drives nothing among the unconstrained endpoints, which OpenROAD
+# does not, so those inputs are passed over here.
 proc check_stage {} {
+    set block [ord::get_db_block]
     # An asynchronous input under a delay bound has no input delay, so that check is left out.
     tee -variable text {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-    if {[regexp -line {^(Warning: |\[(WARNING|ERROR) STA-).*$} $text line]} {
-        error "check: $line"
+    set unloaded {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || ![llength [$net getITerms]])} { lappend unloaded [$bterm getName] }
     }
-    set block [ord::get_db_block]
+    set passed 0
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+            set section endpoints
+            continue
+        }
+        if {$section eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+            if {$name ni $unloaded} { error "check: unconstrained endpoint $name" }
+            incr passed
+            continue
+        }
+        set section ""
+        if {[regexp {^(Warning: |\[(WARNING|ERROR) STA-)} $line]} { error "check: $line" }
+    }
     set core [$block getCoreArea]
     set unpowered {}
     set macros {}
@@ -98,7 +118,7 @@ proc check_stage {} {
             }
         }
     }
-    puts "flow: constraints, supplies and macros checked"
+    puts "flow: constraints, supplies and macros checked, $passed inputs that drive nothing passed over"
 }
 
 # Scan twin of a plain flop master, or empty
@@ -366,7 +386,7 @@ proc read_corner_libraries {corners} {
             lappend files {*}[cell_liberty_at $vt $process]
         }
         foreach macro $::macro_masters {
-            lappend files {*}[macro_liberty $macro]
+            lappend files [macro_liberty_at $macro $corner]
         }
         foreach lib $files {
             read_liberty -corner $corner $lib
@@ -423,22 +443,24 @@ proc report_clock_tree {name} {
 # Read the constraints of every mode, each timed at the corners of the session
 # The first mode takes over the session's default mode and its scenes, and every
 # other mode gets a scene of its own at each corner, so that repairs see them all.
+# A mode's scenes are defined before its constraints are read, so that its port
+# delays count from the mean clock arrival in its own scenes too.
 proc read_mode_constraints {} {
-    set corners [lmap scene [sta::scenes] { $scene name }]
     set first [lindex $::flow_modes 0]
     set sdc $::flow_sdc
     foreach {mode ::flow_sdc} $::flow_modes {
         set_mode $mode
+        if {$mode ne $first} {
+            set scenes [lmap scene [sta::scenes] { $scene name }]
+            foreach corner [array names ::corner_libraries] {
+                if {"${mode}_$corner" ni $scenes} {
+                    define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+                }
+            }
+        }
         read_constraints
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_propagated_clock [all_clocks]
-        }
-        if {$mode eq $first} continue
-        set scenes [lmap scene [sta::scenes] { $scene name }]
-        foreach corner [array names ::corner_libraries] {
-            if {"${mode}_$corner" ni $scenes} {
-                define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
-            }
         }
     }
     set ::flow_sdc $sdc
@@ -462,9 +484,47 @@ proc count_route_violations {file} {
     return $count
 }
 
+# Signal nets that a checker's report names
+proc marked_nets {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# Count the checker's violations, and route the signal nets that it marks once
+# more from their global routes
+proc reroute_marked_nets {check_file drc_file} {
+    set violations [count_route_violations $check_file]
+    if {$violations > 0} {
+        set nets [marked_nets $check_file]
+        puts "flow: $violations routing violations after repair, on [llength $nets] signal nets"
+        global_route -start_incremental
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc_file
+        set violations [count_route_violations $check_file]
+    }
+    puts "flow: $violations routing violations"
+}
+
 # Extract the routed wires, keep them as SPEF and time them
+# Where the level recounts its port delays, the modes are read again, so that
+# each mode's port delays count from the mean clock arrival on the extracted wires.
 proc time_extracted {file} {
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $file
     read_spef $file
+    if {$::recount_port_delays} {
+        read_mode_constraints
+    }
 }

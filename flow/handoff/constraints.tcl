@@ -7,12 +7,7 @@ set corners {slow typical fast}
 puts "handoff: $top constraints of mode $mode"
 
 # Read every corner's libraries, the routed layout and its parasitics
-if {$level eq "anqing_stt"} {
-    source flow/anqing_stt/stage.tcl
-    read_top_libraries $corners
-} else {
-    read_corner_libraries $corners
-}
+read_corner_libraries $corners
 read_db $folder/$top.odb
 foreach corner $corners {
     read_spef -corner $corner $folder/${top}_$corner.spef

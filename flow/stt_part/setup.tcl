@@ -66,6 +66,9 @@ set setup_margin 0
 set hold_margin 5
 set routed_hold_margin 3
 
+# Routing
+set recount_port_delays 0
+
 # Grouping loop registers in the fenced module: remaining-lane mask and match matrix
 # The loop keeps this much setup slack at the slow corner for the ECO.
 set loop_registers {remaining held_pairs}
