@@ -121,10 +121,10 @@ $(TOP_BUILD)/7_cts.stamp: $(TOP_BUILD)/6_stitch.odb flow/anqing_stt/cts.tcl $(LA
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/7_cts.stamp
 	$(call late_stage,cts,flow/anqing_stt/cts.tcl)
 
-$(TOP_BUILD)/8_route.stamp: $(TOP_BUILD)/7_cts.odb flow/anqing_stt/droute.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/8_route.stamp: $(TOP_BUILD)/7_cts.odb flow/common/droute.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
 	$(call write_stamp,$(TOP_VIEWS))
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.stamp
-	$(call late_stage,droute,flow/anqing_stt/droute.tcl)
+	$(call late_stage,droute,flow/common/droute.tcl)
 
 $(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb flow/anqing_stt/eco.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
 	$(call write_stamp,$(TOP_VIEWS))

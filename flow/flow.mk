@@ -118,7 +118,8 @@ $(BUILD)/$(1)/7_cts.stamp: $(BUILD)/$(1)/6_stitch.odb flow/common/cts.tcl flow/$
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.stamp
 	$$(call run_stage,$(1),cts)
 
-$(BUILD)/$(1)/8_route.stamp: $(BUILD)/$(1)/7_cts.odb flow/common/droute.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
+$(BUILD)/$(1)/8_route.stamp: $(BUILD)/$(1)/7_cts.odb flow/common/droute.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/stage.tcl) \
+		$(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
 	$$(call write_stamp)
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.stamp
 	$$(call run_stage,$(1),droute)

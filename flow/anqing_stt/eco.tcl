@@ -5,7 +5,7 @@ source flow/anqing_stt/stage.tcl
 set ::clock_tree_built 1
 open_stage_modes 8_route $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $extraction_rules
+run_hook rc_estimates
 unset_dont_use $hold_cells
 
 # Time the extracted wires as sign-off does

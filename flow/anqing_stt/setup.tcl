@@ -124,10 +124,19 @@ set setup_margin 5
 set hold_margin 5
 set routed_hold_margin 3
 
+# Grouping loop
+# The loop lies inside the partition, so no repair of the top holds one to a margin.
+set loop_registers {}
+
 # Routing
-# After extraction the modes are read again, so that the port delays count
-# from the mean clock arrival on the extracted wires.
+# The global route may end with overflow, which detailed routing must clear.
+# Wires are estimated from the extraction rules, and after extraction the modes
+# are read again, so that the port delays count from the mean clock arrival on
+# the extracted wires.
+set global_route_options {-allow_congestion}
+set extraction_estimates 1
 set recount_port_delays 1
+set route_reports {report_top_stage report_scenes report_top_clocks}
 
 # Hold closure on the routed layout
 # The margins cover the few picoseconds by which the flow's extraction and

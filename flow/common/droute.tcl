@@ -1,14 +1,20 @@
 # Routing stage
 
 source flow/common/setup.tcl
+if {[file exists flow/$level/stage.tcl]} {
+    source flow/$level/stage.tcl
+}
 set ::clock_tree_built 1
 open_stage_modes 7_cts $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$extraction_estimates} {
+    run_hook rc_estimates
+}
 unset_dont_use $hold_cells
 protect_loop
 
 # Route globally
-tee -variable route_log {global_route -verbose}
+tee -variable route_log [list global_route -verbose {*}$global_route_options]
 if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
     error "route: no congestion table in the global route's output"
 }
@@ -30,8 +36,9 @@ detailed_route -output_drc $build_dir/reports/8_route_drc.rpt
 
 # Repair on extracted wires where the tool can route again after each round
 run_hook routed_repair
-set violations [count_route_violations $build_dir/reports/8_route_check.rpt]
-puts "flow: $violations routing violations"
+
+# Route the nets that the checker still marks once more
+reroute_marked_nets $build_dir/reports/8_route_check.rpt $build_dir/reports/8_route_drc.rpt
 
 global_connect
 check_placement
@@ -40,5 +47,6 @@ check_stage
 # Save before extraction, which drops the router's patches, then time the routed wires
 save_stage 8_route
 time_extracted $build_dir/8_route.spef
-report_stage 8_route
-report_clock_tree 8_route
+foreach report $route_reports {
+    $report 8_route
+}

@@ -419,6 +419,7 @@ proc loop_registers {} {
 # loop_margin, which the stage reports take off again.
 proc protect_loop {} {
     set ::loop_margin 0
+    if {![llength $::loop_registers]} return
     run_hook loop_margin
     puts "flow: grouping loop held to $::loop_margin ps of setup slack in repair"
 }

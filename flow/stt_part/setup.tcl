@@ -67,7 +67,10 @@ set hold_margin 5
 set routed_hold_margin 3
 
 # Routing
+set global_route_options {}
+set extraction_estimates 0
 set recount_port_delays 0
+set route_reports {report_stage report_clock_tree}
 
 # Grouping loop registers in the fenced module: remaining-lane mask and match matrix
 # The loop keeps this much setup slack at the slow corner for the ECO.
