@@ -131,10 +131,10 @@ $(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb flow/anqing_stt/eco.tcl $(LAT
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
 	$(call late_stage,eco,flow/anqing_stt/eco.tcl)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/9_eco.odb flow/anqing_stt/final.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/9_eco.odb flow/common/final.tcl $(LATE_COMMON) $(TOP_SDC) FORCE
 	$(call write_stamp,$(TOP_VIEWS))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
-	$(call late_stage,final,flow/anqing_stt/final.tcl)
+	$(call late_stage,final,flow/common/final.tcl)
 
 # Scan chains through the partitions, for the scan shift simulation
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/final.odb $(PART_CHAINS) flow/anqing_stt/chains.py

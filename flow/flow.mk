@@ -124,7 +124,8 @@ $(BUILD)/$(1)/8_route.stamp: $(BUILD)/$(1)/7_cts.odb flow/common/droute.tcl flow
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.stamp
 	$$(call run_stage,$(1),droute)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/8_route.odb flow/common/final.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/8_route.odb flow/common/final.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/stage.tcl) \
+		$(FLOW_COMMON) $(call level_sdc,$(1)) FORCE
 	$$(call write_stamp)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),final)

@@ -93,7 +93,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 
 # Scan chains, stitched after placement
 # Synchronizer first stages stay off the chains. Each chain starts with its
-# fab_clk flops, and a lock-up latch on fab_clk hands over to core_clk.
+# fab_clk flops, and a lock-up latch on fab_clk hands over to core_clk. The
+# stitch stage lists the top's own segments of the chains, which the
+# partition's chains complete.
 set scan_in_ports {}
 set scan_out_ports {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -108,6 +110,7 @@ set scan_lockup_clock fab_clk
 set scan_fab_chains {0 8}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_chain_file scan_segments.txt
 
 # Clock tree and repair
 # The hold margin covers the few picoseconds by which the partitions' views
@@ -143,3 +146,9 @@ set route_reports {report_top_stage report_scenes report_top_clocks}
 # sign-off's read setup and hold apart.
 set eco_setup_margin 10
 set eco_hold_margin 6
+
+# Final layout
+# The final layout is timed plainly, as the sign-off command reads it.
+set final_from_stage 9_eco
+set final_plain_timing 1
+set final_reports {report_top_stage report_scenes report_top_clocks}

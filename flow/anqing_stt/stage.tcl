@@ -105,8 +105,9 @@ proc scan_links {net out_port} {
 }
 
 # Trace every top chain through the netlist: {index in out flops latches partition chain inversions_before inversions_after}
+# The top's chains pass a partition, so this takes the place of the common tracing.
 # A flop counts as one inversion, since the scan flops have only an inverted output.
-proc trace_top_chains {} {
+proc trace_scan_chains {} {
     set block [ord::get_db_block]
     set chains {}
     set index 0
@@ -154,7 +155,7 @@ proc trace_top_chains {} {
 }
 
 # Write the top's own segments of the chains, which the partition's chains complete
-proc write_scan_segments {chains file} {
+proc write_scan_chains {chains file} {
     set channel [open $file w]
     foreach chain $chains {
         lassign $chain index in_port out_port flops latches partition part_chain before after

@@ -291,14 +291,14 @@ while {[llength $nets]} {
 puts "scan: $scan_enable_port tree of $tree_cells buffers, largest fanout $widest"
 
 # Trace the chains back from the netlist and write the top's segments
-set chains [trace_top_chains]
+set chains [trace_scan_chains]
 foreach chain $chains {
     lassign $chain index in_port out_port insts
     if {[lmap inst $insts { $inst getName }] ne [lmap inst [dict get $orders $index] { $inst getName }]} {
         error "stitch: chain $index does not trace back in the order it was stitched"
     }
 }
-write_scan_segments $chains $build_dir/scan_segments.txt
+write_scan_chains $chains $build_dir/$scan_chain_file
 
 estimate_parasitics -placement
 report_top_stage 6_stitch

@@ -529,3 +529,21 @@ proc time_extracted {file} {
         read_mode_constraints
     }
 }
+
+# Paths and limit violators of each scene
+proc report_scene_checks {name} {
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set file $::build_dir/reports/${name}_${scene}.rpt
+        report_checks -scene $scene -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+        report_checks -scene $scene -path_delay min -group_path_count 5 -digits 1 >> $file
+        report_check_types -scene $scene -max_slew -max_capacitance -max_fanout -violators >> $file
+    }
+}
+
+# Worst path of the grouping loop at the slow corner
+proc report_loop_slack {name} {
+    set loop [loop_registers]
+    set loop_path [lindex [find_timing_paths -scene slow -from $loop -to $loop -path_delay max] 0]
+    puts [format "flow: grouping loop slack %.1f at the slow corner in %s, from %s to %s" \
+        [sta::time_sta_ui [$loop_path slack]] $name [get_full_name [$loop_path startpoint]] [get_full_name [$loop_path pin]]]
+}

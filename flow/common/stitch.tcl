@@ -148,7 +148,7 @@ check_stage
 
 # Trace the chains back from the netlist and write them out
 set chains [trace_scan_chains]
-write_scan_chains $chains $build_dir/scan_chains.txt
+write_scan_chains $chains $build_dir/$scan_chain_file
 foreach chain $chains order $orders {
     lassign $chain index in_port out_port insts inversions
     if {[lmap inst $insts { $inst getName }] ne [lmap inst $order { $inst getName }]} {

@@ -50,6 +50,7 @@ set scan_out_ports {scan_out[0] scan_out[1]}
 set scan_column_width 2.5
 set scan_end_avoid {*/meta*}
 set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_chain_file scan_chains.txt
 
 # Clock tree
 set clock_wire_layer M5
@@ -71,6 +72,11 @@ set global_route_options {}
 set extraction_estimates 0
 set recount_port_delays 0
 set route_reports {report_stage report_clock_tree}
+
+# Final layout
+set final_from_stage 8_route
+set final_plain_timing 0
+set final_reports {report_stage report_clock_tree report_scene_checks report_loop_slack}
 
 # Grouping loop registers in the fenced module: remaining-lane mask and match matrix
 # The loop keeps this much setup slack at the slow corner for the ECO.
