@@ -75,7 +75,7 @@ proc check_stage {} {
     set passed 0
     set section ""
     foreach line [split $text \n] {
-        if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+        if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
             set section endpoints
             continue
         }
