@@ -42,10 +42,13 @@ ci:
 # every level of both revisions to GDS, its sign-off, then the project's own checks
 # The four sign-off runs go side by side where their layouts allow, and each
 # renews its row of runs/signoff.csv. A failure stops none of the others.
+# Each run gets its share of the cores, so that the four together neither
+# oversubscribe the machine nor run it out of memory.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= 3
 signoff:
 	@status=0; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_FLAGS=--record signoff-levels || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_FLAGS="--record -j $(SIGNOFF_CORES)" signoff-levels || status=1; \
 	for target in checks eco-checks flat-timing flat-timing-eco; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
