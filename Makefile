@@ -40,20 +40,25 @@ ci:
 	bash scripts/ci.sh
 
 # every level of both revisions to GDS, its sign-off, then the project's own checks
-# The four sign-off runs go side by side where their layouts allow, and each
-# renews its row of runs/signoff.csv. A failure stops none of the others.
-# Each run gets its share of the cores, so that the four together neither
-# oversubscribe the machine nor run it out of memory.
-SIGNOFF_JOBS ?= 4
+# A top's sign-off reads its partition's finished sign-off run (the levels
+# check, and each partition's power), so the partitions are signed off first,
+# while the tops are built, and the two tops after them. A failure stops none
+# of the others, and each run renews its row of runs/signoff.csv. Each run
+# gets its share of the cores, so that the runs together neither oversubscribe
+# the machine nor run it out of memory.
 SIGNOFF_CORES ?= 3
+SIGNOFF_TOP_CORES ?= 6
 signoff:
 	@status=0; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_FLAGS="--record -j $(SIGNOFF_CORES)" signoff-levels || status=1; \
+	$(MAKE) -k -j 4 SIGNOFF_FLAGS="--record -j $(SIGNOFF_CORES)" signoff-partitions || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_FLAGS="--record -j $(SIGNOFF_TOP_CORES)" signoff-tops || status=1; \
 	for target in checks eco-checks flat-timing flat-timing-eco; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
 
-signoff-levels: stt_part-signoff anqing_stt-signoff stt_part-eco-signoff anqing_stt-eco-signoff
+# The partitions' sign-off and views, with both tops built beside them
+signoff-partitions: stt_part-signoff stt_part-eco-signoff stt_part-views stt_part-eco-views anqing_stt-final anqing_stt-eco-final
+signoff-tops: anqing_stt-signoff anqing_stt-eco-signoff
 
-.PHONY: signoff-levels
+.PHONY: signoff-partitions signoff-tops
