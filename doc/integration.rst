@@ -8,16 +8,17 @@ hardened partitions (``stt_part``) and the top's own logic. Its ports, register
 map and the behaviour at them are given in the interface description. Its
 design, floorplan and budgets are given in the specification.
 
-The partition was signed off on its earlier layout (run R15). On that layout
-the top's sign-off failed on one item, the scan outputs' output delay in
-``func`` (run T15), and flat timing of the whole block missed setup by 5.8 ps
-at the slow corner on the lane input ``grp_ready`` (run F02). Both levels have
-since been rebuilt with each level's modules named after the level and with
-new lane budgets, and the ECO revision has been built. The hand-off views of
-both revisions come from these layouts (run H02). Their sign-off is not
-recorded yet, so the sign-off figures below are those of the earlier layouts.
-Each figure names the run record that gave it, and figures that rest on the
-partition's abstract or on the SRAM estimates are marked as estimates.
+Both revisions were built from a clean checkout and signed off in one
+``make signoff`` (run S01). The partition of each revision passed its
+sign-off. Each top passed every check but ``levels``, which failed because the
+tops' runs were started while the partitions' runs, which that check reads,
+were still under way; with those runs finished the check passed, and the
+build order is fixed. Flat timing of the whole block passes in every mode and
+corner in both revisions (run F03). The hand-off views of both revisions were
+built from these layouts, read back clean and compared with sign-off's
+constraints (run S01). Each figure names the run record that gave it, and
+figures that rest on the partition's abstract or on the SRAM estimates are
+marked as estimates.
 
 Hand-off
 --------
@@ -28,7 +29,9 @@ from the routed layouts in ``build/stt_part/`` and ``build/anqing_stt/``.
 ``make handoff-eco`` builds the ECO revision's into ``build/handoff/eco/`` from
 ``build/stt_part-eco/`` and ``build/anqing_stt-eco/``. Neither target starts a
 layout stage: each takes the layout's final files as they are, and stops if one
-is missing. ``MANIFEST.txt`` in each folder holds the checksum of every view.
+is missing. The partition's routed abstract comes from ``make stt_part-views``
+(``stt_part-eco-views`` for the ECO revision), which ``make signoff`` runs
+from commit ``f77ab87`` on. ``MANIFEST.txt`` in each folder holds the checksum of every view.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +118,11 @@ the sections below give.
      - Read-back
      - Constraints against sign-off
    * - base
-     - built (run H02)
+     - built (run S01)
      - passes
      - match, largest reference gap 0.8 ps
    * - ECO
-     - built (run H02)
+     - built (run S01)
      - passes
      - match, largest reference gap 1.0 ps
 
@@ -363,14 +366,18 @@ its lane outputs 58%, each less the uncertainty, so the top keeps 90 ps of a
 lane input's outside share and 20 ps of a lane output's. The split follows
 flat timing of the earlier layouts, which gave the lane ports no share at the
 top and found the buffer, strip and clock offset at 68 ps, with setup missing
-by up to 5.8 ps on ``grp_ready`` (run F02). Flat timing of the rebuilt layouts
-is not recorded yet.
+by up to 5.8 ps on ``grp_ready`` (run F02). On the layouts of run S01, flat
+timing meets every lane row: the worst inside delays at SS are 443.1 ps on
+``req_valid`` and 469.8 ps on ``grp_ready`` of the inputs' 510 ps, and
+378.8 ps and 383.5 ps of the outputs' 580 ps, and the worst path across a
+partition's border has +69.6 ps (run F03).
 
 Between the top and each partition, the spine ports (``walk_req_*``,
 ``walk_done_*``, ``ctl_*``, ``stat_*``, ``core_rst_n``, and ``scan_*`` in
 ``func``) give the partition 570 ps inside and keep 400 ps for the top's stage
 register and wire. On the earlier layouts flat timing found every row of this
-budget met (run F02). In ``func`` the scan inputs and outputs carry only the
+budget met (run F02), as it does on the layouts of run S01, with at least
+89 ps of margin (run F03). In ``func`` the scan inputs and outputs carry only the
 ends of the chains, so they have little outside share. The 50 ps on
 ``scan_out*`` answers sign-off's demand for an output delay above 0 ps, on
 which the top's sign-off of the earlier layout failed (run T15).
@@ -412,7 +419,7 @@ of them.
 The block's static drop is held to 3% per rail from those bumps to any cell,
 since the levels' drops add: 0.75% in the partitions and 2.25% at the top. Any
 drop ahead of the bumps is the chip's. The figures below were measured on the
-earlier layouts.
+layouts of run S01.
 
 .. list-table::
    :header-rows: 1
@@ -423,14 +430,14 @@ earlier layouts.
      - Measured (estimate)
    * - ``stt_part``
      - 0.75%
-     - 0.417%, 2.9 mV (run R15)
+     - 0.417%, 2.9 mV (run S01)
    * - ``anqing_stt``
      - 2.25%
-     - 1.79% on ``VDD`` (12.5 mV), 1.63% on ``VSS`` (run T15)
+     - 1.79% on ``VDD`` (12.5 mV), 1.63% on ``VSS`` (run S01)
 
-On the testbench's workload the block draws 347.4 mW, of which the eight
-partitions take 341.0 mW (run T15), and a partition draws 42.6 mW, of which
-39.8 mW is in its SRAMs (run R15). For 16 blocks that is 5.6 W. The SRAMs'
+On the testbench's workload the block draws 347.2 mW, with each of the eight
+partitions counted at the 42.6 mW of its own run, of which 39.8 mW is in its
+SRAMs (run S01). For 16 blocks that is 5.6 W. The SRAMs'
 power rests on the estimates of 3.0 mW for each ``fakeram_256x64`` and 2.0 mW
 for each ``fakeram7_128x64``, so the power and drop figures are estimates.
 
@@ -530,11 +537,12 @@ SRAMs' estimated power and typical-only timing views:
   checks see each partition through its timing models. Those of run T15 were
   written without derates, and flat timing read the lane input ``grp_ready``
   about 20 ps slower than the top's sign-off did (run F02). The rebuilt
-  partition's models keep the derates.
+  partition's models carry the derates, and the top's sign-off agrees with
+  flat timing to 0.1 ps in every mode and corner (run F03).
 * The outline, the pin positions and the top's DRC see the partition as its
   abstract.
 * Every path into or out of an SRAM is timed from the SRAMs' typical view, with
   10% derate either way at every corner. This holds for the partition's slack
-  (run R15) and for the partition's timing models at the slow and fast
+  (run S01) and for the partition's timing models at the slow and fast
   corners, which are written from the same typical view.
 * The power and static drop figures rest on 3.0 and 2.0 mW for each SRAM.

@@ -32,6 +32,13 @@ F02  3c28697         both        flat timing               -5.8    -38  +11.2  \
 E01  19bf80c         stt_part    ECO, routed               +92.6   0    +12.0  \-        0    9,247 um2
 H01  49e50ce         both        hand-off (FAIL)           \-      \-   \-     \-        \-   \-
 H02  801ec60         both        hand-off (PASS)           \-      \-   \-     \-        \-   \-
+R16  dd67366         stt_part    sign-off (FAIL, record)   +93.5   0    +12.4  0         0    4,636 um2
+E02  d91de67         stt_part    ECO, sign-off (FAIL)      +92.8   0    +12.4  \-        0    4,655 um2
+S01  a41b2ab         stt_part    sign-off (PASS)           +93.5   0    +12.4  0         0    4,636 um2
+S01  a41b2ab         anqing_stt  sign-off (FAIL, levels)   +34.5   0    +5.6   0         0    3,832 um2
+S01  a41b2ab         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
+S01  a41b2ab         anqing_stt  ECO, sign-off (FAIL)      +34.5   0    +5.6   0         0    3,832 um2
+F03  a41b2ab         both        flat timing, both (PASS)  +34.5   0    +5.5   \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -67,3 +74,16 @@ Records:
 - H02, the hand-off views of both revisions from the rebuilt layouts, which
   read back clean and whose constraints match sign-off's:
   ``h02_handoff.rst``.
+- R16, the partition rebuilt with the top's part of the lane paths in its
+  budget and its views derated: ``r16_part_signoff.rst``. From R16 on, the
+  cell area is sign-off's area of the standard cells, the SRAMs and
+  partitions aside, and the top's overflow is that of the global route in the
+  routing stage.
+- E02, the ECO on the rebuilt base and the first sign-off of the ECO
+  partition: ``e02_part_eco.rst``.
+- S01, ``make signoff`` from a clean checkout, both revisions at both levels,
+  with the ``--release`` runs, the hand-off and the DRC draws on that build:
+  ``s01_signoff.rst``. The ECO rows' verdicts are those of the
+  configurations ``stt_part-eco`` and ``anqing_stt-eco``.
+- F03, flat timing of both revisions on the layouts of S01:
+  ``f03_flat_timing.rst``.

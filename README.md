@@ -6,118 +6,167 @@ share a tile, and returns one group per cycle with the tile's frame number.
 Each SM has its own partition (`stt_part`, placed eight times) with a leaf
 cache, a directory cache and a replay queue. The shared top (`anqing_stt`)
 walks a two-level table in L2 over AXI4 and takes its descriptors over
-AHB-Lite. The design is built in ASAP7 for 1.0 GHz.
+AHB-Lite. The design is built in ASAP7 for 1.0 GHz, in two revisions: the
+base, and the ECO revision, in which lanes whose coordinate overflows its
+tile-key field form a group of their own that returns frame zero.
 
-![The routed top: eight partitions around the spine, the west block and the keep-out](runs/pictures/anqing_stt.png)
+<img src="runs/pictures/anqing_stt.png" alt="The routed top: eight partitions around the spine, the west block and the keep-out" width="480">
 
-The picture is the routed top of run T15 (commit `3c28697`, see `runs/`).
+The picture is the routed top of run S01 (commit `a41b2ab`, see `runs/`).
 
 ## Status
 
-The partition `stt_part` is signed off: its full `signoff run` gave SIGNOFF
-PASS (run R15, commit `a4ee70e`, on the layout of run R14). The top
-`anqing_stt` is taken to GDS, and its full sign-off (run T15, layout of commit
-`3c28697`) gives SIGNOFF FAIL with 28 checks passing: setup +12.7 ps and hold
-+11.2 ps, VDD drop 1.79%, no DRC marker, and the constraint audit finished.
-One item fails: the scan outputs' output delay in func was 0 ps, where the
-check wants a maximum above 0 for a port timed against the mean clock arrival.
-The project's own checks pass at both levels (reset and scan shift
-simulations, the targets below, the IR split of 0.42% and 1.79%), except flat
-timing across the hierarchy, which misses setup by 5.8 ps at SS on the lane
-input `grp_ready` into six of the partitions (run F02). The block as a whole
-is **not signed off**; `signoff/pending` lists each open item.
+Run S01 is `make signoff` from a clean checkout of commit `a41b2ab` with an
+empty HOME: it built both levels of both revisions to GDS, ECO included, and
+ran the sign-off command with `--record` on the four configurations and then
+every project script. The sign-off command was then run with `--release` on
+each configuration, on the same build:
 
-The RTL is frozen at commit `a4ee70e`: no RTL file has changed since, and the
-layouts of both levels are built from it. Later commits change the bench, the
-flow's settings, the constraints and the documents. The ECO revision's
-partition and top are built from the base's routed layouts (run E01): 163
-cells added in the grouper's fence, none moved, the netlist proven equal to the
-changed RTL. It has not been signed off.
+| Configuration | What it is | `make signoff` (`--record`) | `--release` |
+|---|---|---|---|
+| `stt_part` | partition, base | SIGNOFF PASS | SIGNOFF PASS |
+| `anqing_stt` | top with eight partitions, base | SIGNOFF FAIL on `levels` alone | not finished |
+| `stt_part-eco` | partition, ECO revision | SIGNOFF PASS | SIGNOFF PASS |
+| `anqing_stt-eco` | top, ECO revision | SIGNOFF FAIL on `levels` alone | not finished |
+
+Every project script passed on that build: the four-state reset simulation
+and the scan shift simulation of both levels, on the RTL and on the base and
+ECO netlists, the targets script, and flat timing of each revision in every
+mode and corner (run F03, where the top's sign-off and flat timing now agree
+to 0.1 ps). The tops failed `levels` because `make signoff` started their
+sign-off while the partitions' runs, which that check reads, were still under
+way; the same cause counted the partitions at no power in those runs. With
+the partitions' runs finished, `levels` passed at both tops, and their power
+and drop were taken again (run S01). Commit `f77ab87` signs off the partitions
+before the tops. A clean `make signoff` at that commit has not been run, so
+**release 1.0 is not named yet**: it waits for that run.
+
+The RTL is frozen at commit `a4ee70e`: no RTL file has changed since. The ECO
+revision is a patch in `eco/` that the build applies to a copy of the RTL and
+the bench, and a scripted stage on the base's routed partition.
+
+## What is open
+
+- The tops' sign-off in one clean `make signoff`, and with it release 1.0
+  (see above).
+- The DRC deck judged 320 of the top's 1,596 windows; the two more draws at
+  the top were started and stopped unfinished, for want of memory and time
+  beside the sign-off runs. The partition's two more draws passed (run R16).
+
+`signoff/pending` lists the other open items with their figures and causes.
+None of them is a sign-off item:
+
+- The spine inputs of the partition keep a minimum input delay of 0, where the
+  closure plan takes each one's minimum from the top's launching register as
+  measured. About 130 of the partition's 6,396 hold cells sit on spine inputs
+  (run R16); most of the others sit inside, at the SRAM inputs.
+- The base bench's `desc_update` run fails at one seed in 40 (seeds 13 and 16
+  have failed): its first counted descriptor write can arrive while partition
+  3 takes a request only every eighth cycle. The RTL behaves as specified; the
+  ECO bench carries the fix, and the base bench stays as signed off.
+- The bench's failure report ends the run with `$finish`, so a failing run
+  exits with status 0; the sign-off command reads the message.
+
+Also noticed and left as they are: the top's tightest routing area, at the
+west end of the spine, is at 106% of what detailed routing can fill in the
+global route (overflow 0), and the mutants that survive are listed with their
+reasons in the record of run S01.
 
 ## Targets
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Hit latency, port to port | at most 8 cycles | 6 cycles | `3c28697`, T15 (bench `test=workload`) |
-| Group rate over hits | 100% | 100% | `3c28697`, T15 |
-| New walks per cycle, one-level, L2 at 8 cycles | 100% | 100% | `3c28697`, T15 |
-| Partition cells (estimate 23,000) | at most 46,000 | 22,628 synthesized, 31,216 routed with clock and hold buffers (fill and taps aside) | `a4ee70e`, R15 |
-| Top cells of its own (estimate 16,000) | at most 32,000 | 14,381 synthesized, 31,481 routed with 6,824 port buffers and the clock, hold and scan buffers (fill aside) | `3c28697`, T15 |
-| Partition setup slack at SS, signed off | 0 or more | +97.3 ps | `a4ee70e`, R15 |
-| Partition hold slack, signed off | 0 or more | +12.0 ps (FF) | `a4ee70e`, R15 |
-| Grouping loop slack at SS after routing | 150 ps | +308 ps | `af1e99b`, R14 (own timing session on sign-off's parasitics) |
-| Grouping loop slack at SS after the ECO | 150 ps | +283.8 ps (layout tool's plain timing) | `19bf80c`, E01 |
-| Cells added or moved by the ECO | at most 300 | 163 added, none moved | `19bf80c`, E01 |
-| Top setup slack at SS, signed off | 0 or more | +12.7 ps | `3c28697`, T15 |
-| Top hold slack, signed off | 0 or more | +11.2 ps | `3c28697`, T15 |
-| Flat timing across the hierarchy | 0 or more, spine budgets met | -5.8 ps setup at SS in func (miss), hold +11.2 ps, every budget met | `3c28697`, F02 |
-| Partition static IR drop | 0.75% | 0.417% | `a4ee70e`, R15 |
-| Top static IR drop | 2.25% | 1.79% on VDD, 1.63% on VSS | `3c28697`, T15 |
-| Global-route overflow, partition and top | none | 0; 2 in the top's routing stage (miss), which detailed routing cleared | R15; T15 |
-| Partition utilization | 52% starting | 51.6% floorplan, 56.2% routed | P06; R15 |
-| Top placement regions | 58% starting | 58.0% floorplan, 62.1% placed, 60.4% routed | T15 |
-| Whole spine and channels | reported | 16.6% floorplan, 21.1% routed | T15 |
-| Die aspect ratio | about 2:1 | 569.2 x 273.5 um, 2.08:1 | T15 |
-| SLVT share of cells | at most 32% | partition 1.2% routed, top 6.9% routed | R15; T15 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `595f3f7`, bench |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `3c28697`, T15 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | `3c28697`, T15 |
+Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03.
 
-The runs named here are recorded in `runs/`. Slack figures before the clock
-tree are taken with ideal clocks, 5% derates and the specification's
-uncertainty at the slow corner. The SRAM power behind the IR figure is the
-specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs' timing
-views have a typical corner only, so their paths carry a 10% derate. The
-mutants that survive are listed with their reasons in the records of runs R15
-and T15.
+| Target | Limit | Base | ECO revision |
+|---|---|---|---|
+| Hit latency, port to port | at most 8 cycles | 6 cycles | 6 cycles |
+| Group rate over hits | 100% | 100% | 100% |
+| New walks per cycle, one-level, L2 at 8 cycles | 100% | 100% | 100% |
+| Partition cells (estimate 23,000) | at most 46,000 | 22,802 synthesized, 31,750 routed with clock and hold buffers (fill and taps aside) | 31,913 routed |
+| Top cells of its own (estimate 16,000) | at most 32,000 | 14,334 synthesized, 30,005 routed with port, clock, hold and scan buffers (fill aside) | the base's |
+| Partition die area | at most 17,000 um2 | 16,970 um2 | 16,970 um2 |
+| Top die area | at most 156,000 um2 | 155,686 um2, 569.2 x 273.5 um | the base's |
+| Partition setup slack at SS, signed off | 0 or more | +93.5 ps | +92.8 ps |
+| Partition hold slack, signed off | 0 or more | +12.4 ps (FF) | +12.4 ps (FF) |
+| Top setup slack at SS | 0 or more | +34.5 ps (sign-off run, which failed on `levels`) | +34.5 ps (same) |
+| Top hold slack | 0 or more | +5.6 ps (FF, same run) | +5.6 ps (FF, same run) |
+| Flat timing across the hierarchy, every mode and corner | 0 or more, every budget row met | setup +34.5 ps, hold +5.5 ps, every row met (F03) | setup +34.5 ps, hold +5.5 ps, every row met (F03) |
+| Grouping loop slack at SS after routing | 150 ps | +329.5 ps (flat, F03) | +324.0 ps (flat, F03); the ECO stage's own: +200.4 ps with the aim's margins, +316.6 ps plain |
+| Cells added plus moved by the ECO | at most 300 | \- | 163 added, none moved; no pin, outline, clock tree or top change |
+| Partition static IR drop | 0.75% | 0.417% | 0.417% |
+| Top static IR drop | 2.25% | 1.79% on VDD (12.5 mV), 1.63% on VSS; 2.21% with the partition's, of 3% | 1.79% on VDD, 1.63% on VSS |
+| Global-route overflow | none | 0 at both levels (the top's tightest area 106%) | the base's |
+| Partition utilization | 52% starting | 53.9% placed, 56.6% routed | 56.7% routed |
+| Top placement regions | 58% starting | 61.5% placed, 61.0% routed | the base's |
+| Whole spine and channels | reported | 20.9% routed | the base's |
+| Die aspect ratio | about 2:1 | 2.08:1 | the base's |
+| SLVT share of cells | at most 32% | partition 0.54%, top 5.38% | \- |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| RTL coverage | 90% of lines and branches | 100% and 100%, both levels | 100% and 100%, both levels |
+| Power on the workload | reported | partition 42.6 mW, top 347.2 mW | partition 42.6 mW, top 347.2 mW |
+| DRC, judged windows | no violation | 0 in 39 of 195 and 320 of 1,596 windows | the same |
+
+Slack figures are sign-off's, at the slow corner with 5% derates and the
+specification's uncertainty. The SRAM power behind the power and drop figures
+is the specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs'
+timing views have a typical corner only, so their paths carry a 10% derate.
+The DRC deck judges a sample of windows: 39 of the partition's 195 and 320 of
+the top's 1,596 in the sign-off run, and two more draws at each level in runs
+D01 and D02.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs:
+The test command is `make ci`, which `.ci/run` calls (about 45 minutes). It runs:
 
 - the reference model's unit tests,
-- `signoff run --only lock,design,bench,mutants` on the top and `lock,design,bench`
-  on the partition,
+- `signoff run --only lock,design,bench,coverage,mutants` on the top and
+  `lock,design,bench,coverage` on the partition (the partition's mutants take
+  as long as the top's, so they run in the full sign-off only),
+- `signoff run --only lock,design,bench` on both ECO configurations, which
+  patch a copy of the RTL and the bench,
 - the partition's flow through global placement, the floorplan and scan target
   check (and its run on a damaged layout, which must fail), the flow's stage
   checks on damaged inputs, and the equivalence check of the placed netlist
   against the RTL,
 - `signoff run --early` on the placed partition and on the placed top.
 
-Other targets: `make model` runs the protocol models (it installs rumur, and
-takes about 7 minutes). `make stt_part-final stt_part-views` builds the
-partition to GDS and its timing views (about 10 minutes), and `make
-stt_part-signoff` signs it off (about 35 minutes). `make anqing_stt-final`
-builds the top to GDS (about 25 minutes), and `make anqing_stt-signoff` signs
-it off (about 2.5 hours, most of it in the constraint audit, which traces each
-of the 7,000 lane ports on its own). `make checks` runs the project's own
-scripts (the four-state reset simulation, the scan shift simulation and the
-targets that the sign-off command does not measure), and `make flat-timing`
-times the whole hierarchy flat on the top's sign-off parasitics. `make
-signoff` does all of these in turn from a clean checkout. `make handoff` and
-`make handoff-eco` gather each revision's hand-off views (GDS, LEF, Liberty,
-netlists, SPEF, SDC and the routed databases) under `build/handoff/` without
-starting a layout stage, and `make handoff-check` reads them back and compares
-their constraints with sign-off's. The integration notes list the files, and
-run H02 records the last hand-off of both revisions. Everything is built
-under `build/`. The flow repeats exactly at its fixed thread counts: two clean
-clones built both levels' netlists, DEF files, views and scan chains equal
-byte for byte to the signed-off build (run T15). `make signoff` itself has not
-been run end to end in one go: the sign-off runs, own checks and flat timing
-of runs R15, T15 and F02 ran on the working tree's build, which those clean
-builds match.
+`make signoff` builds every level of both revisions to GDS, the ECO from the
+base's routed partition, and runs the sign-off command with `--record` on the
+four configurations, each on three cores, side by side where their layouts
+allow. It then runs the project's own checks (`make checks`: the four-state
+reset simulation, the scan shift simulation and the targets that the sign-off
+command does not measure; `make eco-checks`: the same simulations on the ECO
+netlists) and flat timing of each revision's whole hierarchy (`make
+flat-timing flat-timing-eco`). It takes about four hours on this machine's
+15 cores and needs about 30 GB of memory. Each stage is redone only when the
+content of its inputs changes.
+
+Other targets: `make stt_part-final stt_part-views` builds the partition to
+GDS and its timing views (about 6 minutes), `make anqing_stt-final` the top
+(about 25 minutes), and `make stt_part-eco-final stt_part-eco-views
+anqing_stt-eco-final` the ECO revision (about 10 minutes); `make
+LEVEL-signoff` signs off one configuration. `make stt_part-views
+stt_part-eco-views handoff handoff-eco` gathers each revision's hand-off views
+(GDS, LEF, Liberty, netlists, SPEF, SDC and the routed databases) under
+`build/handoff/`, and `make handoff-check handoff-check-eco` reads them back
+and compares their constraints with sign-off's; `make signoff` does not build
+the partition's routed abstract, so the views come first. `make model` runs
+the protocol models. Everything is built under `build/`, and the flow repeats
+exactly at its fixed thread counts.
 
 The sign-off command `signoff` is a tool that the project needs; only its
 SIGNOFF PASS signs a level off. The synthesis, layout, simulation and
-equivalence tools and their versions are listed in `tools/README.rst`. The flow
-needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+equivalence tools, their versions and the step that each runs are listed in
+`tools/README.rst`. The flow needs the ASAP7 platform of OpenROAD-flow-scripts
+at `$FLOW_HOME`.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with the floorplan, clocking and
-  the derivation of the main sizes.
+- `doc/specification.rst`: the specification, with the floorplan, clocking,
+  the ECO and the derivation of the main sizes.
 - `doc/interface.rst`: every port and register, and the outcome wherever
   requests meet.
-- `doc/design_review.rst`: the review findings, their fixes and covering tests.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/design_review.rst`: the review findings, their fixes and covering tests,
+  the ECO's review among them.
+- `doc/integration.rst`: notes for chip integration, for both revisions.
 - `runs/`: the run table and a record of each run that decided something.
