@@ -330,6 +330,17 @@ timing, by the sign-off runs or by reading the routed layouts.
        (``stt_part_grouper``, ``anqing_stt_walker``).
      - Flat timing (run F03) and the hand-off views' read-back, which load both
        netlists unchanged.
+   * - 26
+     - ``make signoff`` started the tops' sign-off runs beside the partitions'.
+       A top's ``levels`` check and its power read the partition's finished
+       run, so both tops failed ``levels`` ("no run of its own has judged this
+       GDS") and counted each partition at no power (6.3 mW for the block, and
+       a drop of 0.30%), while the partitions passed (run S01).
+     - Medium
+     - ``make signoff`` signs off the partitions while the tops are built, and
+       the tops after them (commit ``f77ab87``).
+     - The runs of ``levels``, ``power`` and ``ir`` after the partitions'
+       runs in run S01; a clean ``make signoff`` at that commit is not run yet.
 
 Review of the ECO plan
 ----------------------
