@@ -84,7 +84,7 @@ Synthesized cells                              22,802        \-            14,33
 Placed cells (fill and taps aside)             31,750        31,913        30,005          30,005
 Cells added, moved by the ECO                  \-            163, 0        \-              0, 0
 Wire length                                    219,254 um    221,088 um    266,541 um      266,541 um
-Static drop, VDD                               0.417%        0.417%        1.79%        1.79%
+Static drop, VDD                               0.417%        0.417%        1.79%           1.79%
 Power on the workload                          42.6 mW       42.6 mW       347.2 mW        347.2 mW
 Clock latency, SS (mean at the registers)      283 ps        283 ps        579 ps core,    579 ps core,
                                                                            662 ps fab      662 ps fab
@@ -104,9 +104,11 @@ timing, against the plan's 150 ps; the fence kept 220.3 um2 free of its
 in the base and +324.0 ps in the ECO revision (run F03).
 
 The DRC deck ran on 39 of the partition's 195 windows and on 320 of the top's
-1,596 in each run. More draws: the partition's ``--seed 2`` and ``--seed 3``
-passed on the layout of run R16, built at the same RTL and flow (18,139 and
-17,336 markers in stock rules, none judged). The top's two more draws were
+1,596 in each run. Two more draws of the partition on this build, ``--only
+drc --seed 2`` and ``--seed 3``, each on 39 other windows, passed with no
+violation (18,139 and 17,336 markers in the rules that stock blocks break
+too, as on the layout of run R16), so up to 117 of its 195 windows were
+judged in all (the draws may share windows). The top's two more draws were
 started on this build and stopped unfinished, because each needs about 7 GB
 beside the four sign-off runs and two hours of three cores; the top's other
 1,276 windows are not judged.

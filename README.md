@@ -51,7 +51,8 @@ the bench, and a scripted stage on the base's routed partition.
   (see above).
 - The DRC deck judged 320 of the top's 1,596 windows; the two more draws at
   the top were started and stopped unfinished, for want of memory and time
-  beside the sign-off runs. The partition's two more draws passed (run R16).
+  beside the sign-off runs. The partition's two more draws passed on the
+  same build (run S01).
 
 `signoff/pending` lists the other open items with their figures and causes.
 None of them is a sign-off item:
@@ -111,12 +112,13 @@ specification's uncertainty. The SRAM power behind the power and drop figures
 is the specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs'
 timing views have a typical corner only, so their paths carry a 10% derate.
 The DRC deck judges a sample of windows: 39 of the partition's 195 and 320 of
-the top's 1,596 in the sign-off run, and two more draws at each level in runs
-D01 and D02.
+the top's 1,596 in the sign-off run, and two more draws of the partition's
+(run S01).
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls (about 45 minutes). It runs:
+The test command is `make ci`, which `.ci/run` calls (20 to 45 minutes, by
+the machine's load). It runs:
 
 - the reference model's unit tests,
 - `signoff run --only lock,design,bench,coverage,mutants` on the top and
