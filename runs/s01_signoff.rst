@@ -18,8 +18,8 @@ Configuration       ``make signoff`` (``--record``)          ``--release``
 ==================  ======================================  ==========================================
 ``stt_part``        SIGNOFF PASS, 27 passed                 SIGNOFF PASS, 28 passed
 ``stt_part-eco``    SIGNOFF PASS, 28 passed                 SIGNOFF PASS, 29 passed
-``anqing_stt``      SIGNOFF FAIL, 27 passed, ``levels``     not finished
-``anqing_stt-eco``  SIGNOFF FAIL, 28 passed, ``levels``     not finished
+``anqing_stt``      SIGNOFF FAIL, 27 passed, ``levels``     SIGNOFF PASS, 29 passed
+``anqing_stt-eco``  SIGNOFF FAIL, 28 passed, ``levels``     stopped, see below
 ==================  ======================================  ==========================================
 
 Both tops failed one item, and only that one:
@@ -58,7 +58,21 @@ Commit ``f77ab87`` makes ``make signoff`` sign off the partitions first, while
 the tops are built, and the two tops after them. A clean ``make signoff`` at
 that commit has not been run. The tops' ``--release`` runs started after the
 partitions' runs had finished, so their ``levels`` check and power read the
-partitions' runs.
+partitions' runs. The base top's passed every check, in 3 hours 40 minutes
+on three cores:
+
+::
+
+   PASS  constrained  19 of 19 items passed, 13221 s
+   PASS  sdc          23 of 23 items passed, 13234 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS anqing_stt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The ECO top's had passed every check up to and including ``drc`` and was
+still in its constraint audits when the work was landed, so it was stopped
+with no verdict.
 
 The project's own checks all passed on this build: the four-state reset
 simulation of both levels' RTL and netlists, and of the ECO netlists; the scan
