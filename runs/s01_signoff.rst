@@ -19,7 +19,7 @@ Configuration       ``make signoff`` (``--record``)          ``--release``
 ``stt_part``        SIGNOFF PASS, 27 passed                 SIGNOFF PASS, 28 passed
 ``stt_part-eco``    SIGNOFF PASS, 28 passed                 SIGNOFF PASS, 29 passed
 ``anqing_stt``      SIGNOFF FAIL, 27 passed, ``levels``     SIGNOFF PASS, 29 passed
-``anqing_stt-eco``  SIGNOFF FAIL, 28 passed, ``levels``     stopped, see below
+``anqing_stt-eco``  SIGNOFF FAIL, 28 passed, ``levels``     SIGNOFF PASS, 30 passed
 ==================  ======================================  ==========================================
 
 Both tops failed one item, and only that one:
@@ -70,9 +70,12 @@ on three cores:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS anqing_stt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The ECO top's had passed every check up to and including ``drc`` and was
-still in its constraint audits when the work was landed, so it was stopped
-with no verdict.
+The ECO top's passed every check too, with ``frozen`` among them:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS anqing_stt-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The project's own checks all passed on this build: the four-state reset
 simulation of both levels' RTL and netlists, and of the ECO netlists; the scan

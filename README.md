@@ -27,7 +27,7 @@ each configuration, on the same build:
 | `stt_part` | partition, base | SIGNOFF PASS | SIGNOFF PASS |
 | `anqing_stt` | top with eight partitions, base | SIGNOFF FAIL on `levels` alone | SIGNOFF PASS |
 | `stt_part-eco` | partition, ECO revision | SIGNOFF PASS | SIGNOFF PASS |
-| `anqing_stt-eco` | top, ECO revision | SIGNOFF FAIL on `levels` alone | not finished: stopped at landing with every check but the constraint audits passed |
+| `anqing_stt-eco` | top, ECO revision | SIGNOFF FAIL on `levels` alone | SIGNOFF PASS |
 
 Every project script passed on that build: the four-state reset simulation
 and the scan shift simulation of both levels, on the RTL and on the base and
@@ -39,8 +39,9 @@ way; the same cause counted the partitions at no power in those runs. With
 the partitions' runs finished, `levels` passed at both tops, and their power
 and drop were taken again (run S01). Commit `f77ab87` signs off the partitions
 before the tops. The tops' `--release` runs started after the partitions'
-runs had finished: the base top's passed all 29 checks, the record among
-them, and so signs the base top off on that build. A clean `make signoff` at
+runs had finished: the base top's passed all 29 checks and the ECO top's all
+30, the record among them, so all four configurations pass under the release
+bars on that build. A clean `make signoff` at
 commit `f77ab87` has not been run, so **release 1.0 is not named yet**: it
 waits for that run.
 
