@@ -92,8 +92,8 @@ Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03.
 | Top die area | at most 156,000 um2 | 155,686 um2, 569.2 x 273.5 um | the base's |
 | Partition setup slack at SS, signed off | 0 or more | +93.5 ps | +92.8 ps |
 | Partition hold slack, signed off | 0 or more | +12.4 ps (FF) | +12.4 ps (FF) |
-| Top setup slack at SS | 0 or more | +34.5 ps (sign-off run, which failed on `levels`) | +34.5 ps (same) |
-| Top hold slack | 0 or more | +5.6 ps (FF, same run) | +5.6 ps (FF, same run) |
+| Top setup slack at SS, signed off | 0 or more | +34.5 ps (the `--release` run; the `--record` run gave the same) | +34.5 ps (same) |
+| Top hold slack, signed off | 0 or more | +5.6 ps (FF, same runs) | +5.6 ps (FF, same runs) |
 | Flat timing across the hierarchy, every mode and corner | 0 or more, every budget row met | setup +34.5 ps, hold +5.5 ps, every row met (F03) | setup +34.5 ps, hold +5.5 ps, every row met (F03) |
 | Grouping loop slack at SS after routing | 150 ps | +329.5 ps (flat, F03) | +324.0 ps (flat, F03); the ECO stage's own: +200.4 ps with the aim's margins, +316.6 ps plain |
 | Cells added plus moved by the ECO | at most 300 | \- | 163 added, none moved; no pin, outline, clock tree or top change |
