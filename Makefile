@@ -45,9 +45,9 @@ ci:
 # while the tops are built, and the two tops after them. A failure stops none
 # of the others, and each run renews its row of runs/signoff.csv. Each run
 # gets its share of the cores, so that the runs together neither oversubscribe
-# the machine nor run it out of memory.
+# the machine nor run it out of memory; the two tops take 7 cores each, of 15.
 SIGNOFF_CORES ?= 3
-SIGNOFF_TOP_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 7
 signoff:
 	@status=0; \
 	$(MAKE) -k -j 4 SIGNOFF_FLAGS="--record -j $(SIGNOFF_CORES)" signoff-partitions || status=1; \
@@ -62,3 +62,19 @@ signoff-partitions: stt_part-signoff stt_part-eco-signoff stt_part-views stt_par
 signoff-tops: anqing_stt-signoff anqing_stt-eco-signoff
 
 .PHONY: signoff-partitions signoff-tops
+
+# the release bars on each configuration, after make signoff
+# A release run compares its figures with the record, so it runs on make
+# signoff's build and builds nothing, each configuration in a folder of its
+# own. A top's run reads its partition's finished sign-off run.
+RELEASE_CONFIGS = stt_part stt_part-eco anqing_stt anqing_stt-eco
+RELEASE_CORES ?= 3
+release:
+	@status=0; \
+	$(MAKE) -k -j 2 release-stt_part release-stt_part-eco || status=1; \
+	$(MAKE) -k -j 2 release-anqing_stt release-anqing_stt-eco || status=1; \
+	exit $$status
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	signoff run signoff/$*.toml --release -j $(RELEASE_CORES) --out $(BUILD)/signoff/release-$*
+
+.PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
