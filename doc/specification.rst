@@ -1160,7 +1160,7 @@ The rule is applied once, where the grouper reads P2's match matrix. For each
 pair of lanes (``l``, ``u``), with the flags ``ov`` and the lane mask ``m`` of
 the request in P2, the grouper uses
 
-.. code-block:: none
+.. code-block:: text
 
    match'(l, u) = match(l, u) & ~ov(l) & ~ov(u)  |  m(l) & ov(l) & m(u) & ov(u)
 
@@ -1177,7 +1177,7 @@ reference grouping.
 A group skips when its request's descriptor is invalid or when its lead lane
 overflows. ``lead`` is one-hot (the lowest lane of the group):
 
-.. code-block:: none
+.. code-block:: text
 
    group_skip = held_skip | OR over lanes (lead & held_overflow)
 
