@@ -66,7 +66,9 @@ signoff-tops: anqing_stt-signoff anqing_stt-eco-signoff
 # the release bars on each configuration, after make signoff
 # A release run compares its figures with the record, so it runs on make
 # signoff's build and builds nothing, each configuration in a folder of its
-# own. A top's run reads its partition's finished sign-off run.
+# own. A top's run reads its partition's finished sign-off run. Run it after
+# make signoff, not beside it: six sign-off runs at once, four of them tops,
+# ran the machine's 47 GB out and lost a top's run (run S02).
 RELEASE_CONFIGS = stt_part stt_part-eco anqing_stt anqing_stt-eco
 RELEASE_CORES ?= 3
 release:
