@@ -340,7 +340,11 @@ timing, by the sign-off runs or by reading the routed layouts.
      - ``make signoff`` signs off the partitions while the tops are built, and
        the tops after them (commit ``f77ab87``).
      - The runs of ``levels``, ``power`` and ``ir`` after the partitions'
-       runs in run S01; a clean ``make signoff`` at that commit is not run yet.
+       runs in run S01, and ``make signoff`` of run S02 (commit ``d84cf83``),
+       in which the ECO top's run passed ``levels`` and every other check with
+       the partitions' power counted (347.22 mW). The base top's run of S02
+       was killed for want of memory, so it has no verdict; its release run
+       on the same build passed ``levels``.
 
 Review of the ECO plan
 ----------------------

@@ -39,6 +39,11 @@ S01  a41b2ab         anqing_stt  sign-off (FAIL, levels)   +34.5   0    +5.6   0
 S01  a41b2ab         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
 S01  a41b2ab         anqing_stt  ECO, sign-off (FAIL)      +34.5   0    +5.6   0         0    3,832 um2
 F03  a41b2ab         both        flat timing, both (PASS)  +34.5   0    +5.5   \-        \-   \-
+S02  d84cf83         stt_part    sign-off (PASS)           +93.5   0    +12.4  0         0    4,636 um2
+S02  d84cf83         anqing_stt  sign-off (killed; rel.    +34.5   0    +5.6   0         0    3,832 um2
+                                 PASS)
+S02  d84cf83         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
+S02  d84cf83         anqing_stt  ECO, sign-off (PASS)      +34.5   0    +5.6   0         0    3,832 um2
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -87,3 +92,7 @@ Records:
   configurations ``stt_part-eco`` and ``anqing_stt-eco``.
 - F03, flat timing of both revisions on the layouts of S01:
   ``f03_flat_timing.rst``.
+- S02, ``make signoff`` from a clean checkout of ``d84cf83`` with ``make
+  release`` beside it, the top's two more DRC draws and the hand-off on that
+  build: ``s02_signoff.rst``. The base top's sign-off run was killed for want
+  of memory; its row gives the figures of its release run on the same build.

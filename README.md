@@ -16,34 +16,34 @@ The picture is the routed top of run S01 (commit `a41b2ab`, see `runs/`).
 
 ## Status
 
-Run S01 is `make signoff` from a clean checkout of commit `a41b2ab` with an
-empty HOME: it built both levels of both revisions to GDS, ECO included, and
-ran the sign-off command with `--record` on the four configurations and then
-every project script. The sign-off command was then run with `--release` on
-each configuration, on the same build:
+Run S02 is `make signoff` from a clean checkout of commit `d84cf83` with an
+empty HOME (the tops on three cores each), with `make release` (the sign-off
+command with `--release`) run beside it on the same build:
 
 | Configuration | What it is | `make signoff` (`--record`) | `--release` |
 |---|---|---|---|
 | `stt_part` | partition, base | SIGNOFF PASS | SIGNOFF PASS |
-| `anqing_stt` | top with eight partitions, base | SIGNOFF FAIL on `levels` alone | SIGNOFF PASS |
+| `anqing_stt` | top with eight partitions, base | killed for want of memory, no verdict | SIGNOFF PASS |
 | `stt_part-eco` | partition, ECO revision | SIGNOFF PASS | SIGNOFF PASS |
-| `anqing_stt-eco` | top, ECO revision | SIGNOFF FAIL on `levels` alone | SIGNOFF PASS |
+| `anqing_stt-eco` | top, ECO revision | SIGNOFF PASS | SIGNOFF PASS |
 
-Every project script passed on that build: the four-state reset simulation
-and the scan shift simulation of both levels, on the RTL and on the base and
-ECO netlists, the targets script, and flat timing of each revision in every
-mode and corner (run F03, where the top's sign-off and flat timing now agree
-to 0.1 ps). The tops failed `levels` because `make signoff` started their
-sign-off while the partitions' runs, which that check reads, were still under
-way; the same cause counted the partitions at no power in those runs. With
-the partitions' runs finished, `levels` passed at both tops, and their power
-and drop were taken again (run S01). Commit `f77ab87` signs off the partitions
-before the tops. The tops' `--release` runs started after the partitions'
-runs had finished: the base top's passed all 29 checks and the ECO top's all
-30, the record among them, so all four configurations pass under the release
-bars on that build. A clean `make signoff` at
-commit `f77ab87` has not been run, so **release 1.0 is not named yet**: it
-waits for that run.
+The base top's sign-off run was killed by the kernel 183 s after it started,
+when the four tops' runs had just started beside the partitions' release
+runs: six sign-off runs at once ran the machine's 47 GB out. Its release run
+on the same build passed all 29 checks, the record among them, and every
+figure of the other seven runs equals run S01's. The project scripts passed
+on that build (reset and scan shift simulation of both levels and both
+revisions, flat timing of the ECO revision), except the two that read the
+killed run's report, which failed on its absence: the targets script and flat
+timing of the base. Run on the base top's release run instead, both passed
+(targets 6 of 6, flat timing in every mode and corner; run S02).
+
+So all four configurations pass under the release bars on the build of a
+clean checkout, but no single `make signoff` has yet given SIGNOFF PASS at
+all four with every project script passing: in run S01 the tops failed
+`levels` on the run order (fixed in `f77ab87`), and in run S02 the base top's
+run was lost to the extra runs beside it. **Release 1.0 is not named yet**;
+it waits for one `make signoff` run alone, then `make release`.
 
 The RTL is frozen at commit `a4ee70e`: no RTL file has changed since. The ECO
 revision is a patch in `eco/` that the build applies to a copy of the RTL and
@@ -51,12 +51,14 @@ the bench, and a scripted stage on the base's routed partition.
 
 ## What is open
 
-- The tops' sign-off in one clean `make signoff`, and with it release 1.0
-  (see above).
-- The DRC deck judged 320 of the top's 1,596 windows; the two more draws at
-  the top were started and stopped unfinished, for want of memory and time
-  beside the sign-off runs. The partition's two more draws passed on the
-  same build (run S01).
+- Release 1.0: one clean `make signoff` with SIGNOFF PASS at all four
+  configurations and every project script passing, then `make release` (see
+  above).
+- The DRC deck judges a sample of windows. The top's sign-off run judged 320
+  of its 1,596 windows, and its draw with seed 2 another 320, with no
+  violation (run S02); the partition's sign-off run and two more draws judged
+  up to 117 of its 195 (run S01). The draws may share windows, and the rest
+  are not judged.
 
 `signoff/pending` lists the other open items with their figures and causes.
 None of them is a sign-off item:
@@ -79,7 +81,7 @@ reasons in the record of run S01.
 
 ## Targets
 
-Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03.
+Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03. Run S02 (commit `d84cf83`) gave the same figures in every run that finished.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
@@ -109,15 +111,15 @@ Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100%, both levels | 100% and 100%, both levels |
 | Power on the workload | reported | partition 42.6 mW, top 347.2 mW | partition 42.6 mW, top 347.2 mW |
-| DRC, judged windows | no violation | 0 in 39 of 195 and 320 of 1,596 windows | the same |
+| DRC, judged windows | no violation | 0 in 39 of 195 and 320 of 1,596 windows; 0 in two more draws of the partition's (S01) and one of the top's (S02) | 0 in 39 of 195 and 320 of 1,596 windows |
 
 Slack figures are sign-off's, at the slow corner with 5% derates and the
 specification's uncertainty. The SRAM power behind the power and drop figures
 is the specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs'
 timing views have a typical corner only, so their paths carry a 10% derate.
 The DRC deck judges a sample of windows: 39 of the partition's 195 and 320 of
-the top's 1,596 in the sign-off run, and two more draws of the partition's
-(run S01).
+the top's 1,596 in the sign-off run, two more draws of the partition's
+(run S01) and one more of the top's (run S02), each with no violation.
 
 ## Using the repository
 
@@ -138,14 +140,19 @@ the machine's load). It runs:
 
 `make signoff` builds every level of both revisions to GDS, the ECO from the
 base's routed partition, and runs the sign-off command with `--record` on the
-four configurations, each on three cores, side by side where their layouts
-allow. It then runs the project's own checks (`make checks`: the four-state
-reset simulation, the scan shift simulation and the targets that the sign-off
-command does not measure; `make eco-checks`: the same simulations on the ECO
-netlists) and flat timing of each revision's whole hierarchy (`make
-flat-timing flat-timing-eco`). It takes about four hours on this machine's
-15 cores and needs about 30 GB of memory. Each stage is redone only when the
-content of its inputs changes.
+four configurations: the two partitions on three cores each while the tops are
+built, then the two tops on seven cores each, since a top's run reads its
+partition's finished run. It then runs the project's own checks (`make
+checks`: the four-state reset simulation, the scan shift simulation and the
+targets that the sign-off command does not measure; `make eco-checks`: the
+same simulations on the ECO netlists) and flat timing of each revision's whole
+hierarchy (`make flat-timing flat-timing-eco`). It takes three to four hours
+on this machine's 15 cores and needs about 30 GB of memory. Each stage is
+redone only when the content of its inputs changes. `make release` then runs
+the sign-off command with `--release` on the four configurations, on the same
+build and in folders of their own (`build/signoff/release-NAME`); a release
+run compares its figures with the record, so it cannot write the record
+itself.
 
 Other targets: `make stt_part-final stt_part-views` builds the partition to
 GDS and its timing views (about 6 minutes), `make anqing_stt-final` the top
@@ -155,8 +162,7 @@ LEVEL-signoff` signs off one configuration. `make stt_part-views
 stt_part-eco-views handoff handoff-eco` gathers each revision's hand-off views
 (GDS, LEF, Liberty, netlists, SPEF, SDC and the routed databases) under
 `build/handoff/`, and `make handoff-check handoff-check-eco` reads them back
-and compares their constraints with sign-off's; `make signoff` does not build
-the partition's routed abstract, so the views come first. `make model` runs
+and compares their constraints with sign-off's. `make model` runs
 the protocol models. Everything is built under `build/`, and the flow repeats
 exactly at its fixed thread counts.
 
