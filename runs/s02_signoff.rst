@@ -24,7 +24,7 @@ Verdicts
 --------
 
 The excerpts of the four release runs, the verdict lines of ``make signoff``
-and the top's second DRC draw are in ``excerpts/s02_*.txt``. The ``lock``
+and the top's two more DRC draws are in ``excerpts/s02_*.txt``. The ``lock``
 check was not applicable in the clone, which has no locked copy beside its
 folder; ``signoff lock`` in the working checkout at the same commit gave LOCK
 PASS.
@@ -115,7 +115,14 @@ On this build the top's DRC deck was also run with ``--only drc --seed 2`` and
            note: the deck ran on 320 of the die's 1596 windows; --seed draws others
            note: 460752 markers lie in 17 rules that stock blocks break too, and are not judged
 
-The draw with seed 3 was still running when this record was written (213 of its 320 windows done); its verdict is not known.
+::
+
+   PASS  drc          3 of 3 items passed, 5856 s
+           note: the deck ran on 320 of the die's 1596 windows; --seed draws others
+           note: 461998 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So the top's deck has now judged up to 960 of its 1,596 windows, with no
+violation; the draws may share windows, and the rest are not judged.
 
 Mutants that survive
 --------------------

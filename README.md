@@ -55,8 +55,8 @@ the bench, and a scripted stage on the base's routed partition.
   configurations and every project script passing, then `make release` (see
   above).
 - The DRC deck judges a sample of windows. The top's sign-off run judged 320
-  of its 1,596 windows, and its draw with seed 2 another 320, with no
-  violation (run S02); the partition's sign-off run and two more draws judged
+  of its 1,596 windows, and its draws with seeds 2 and 3 another 320 each,
+  with no violation (run S02); the partition's sign-off run and two more draws judged
   up to 117 of its 195 (run S01). The draws may share windows, and the rest
   are not judged.
 
@@ -111,7 +111,7 @@ Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03. Run S02 (
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100%, both levels | 100% and 100%, both levels |
 | Power on the workload | reported | partition 42.6 mW, top 347.2 mW | partition 42.6 mW, top 347.2 mW |
-| DRC, judged windows | no violation | 0 in 39 of 195 and 320 of 1,596 windows; 0 in two more draws of the partition's (S01) and one of the top's (S02) | 0 in 39 of 195 and 320 of 1,596 windows |
+| DRC, judged windows | no violation | 0 in 39 of 195 and 320 of 1,596 windows; 0 in two more draws at each level (S01, S02) | 0 in 39 of 195 and 320 of 1,596 windows |
 
 Slack figures are sign-off's, at the slow corner with 5% derates and the
 specification's uncertainty. The SRAM power behind the power and drop figures
@@ -119,7 +119,7 @@ is the specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs'
 timing views have a typical corner only, so their paths carry a 10% derate.
 The DRC deck judges a sample of windows: 39 of the partition's 195 and 320 of
 the top's 1,596 in the sign-off run, two more draws of the partition's
-(run S01) and one more of the top's (run S02), each with no violation.
+(run S01) and two more of the top's (run S02), each with no violation.
 
 ## Using the repository
 
