@@ -74,7 +74,7 @@ RELEASE_CORES ?= 3
 release:
 	@status=0; \
 	$(MAKE) -k -j 2 release-stt_part release-stt_part-eco || status=1; \
-	$(MAKE) -k -j 2 release-anqing_stt release-anqing_stt-eco || status=1; \
+	$(MAKE) -k -j 2 RELEASE_CORES=$(SIGNOFF_TOP_CORES) release-anqing_stt release-anqing_stt-eco || status=1; \
 	exit $$status
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 	signoff run signoff/$*.toml --release -j $(RELEASE_CORES) --out $(BUILD)/signoff/release-$*
