@@ -18,7 +18,9 @@ started (two cores each), the tops' from the moment the tops' sign-off runs
 started, that is, after the partitions' sign-off runs had finished, which a
 top's ``levels`` check and its power read. A release run compares its figures
 with ``runs/signoff.csv``: the partitions' rows had been renewed by then with
-the same figures, and the tops' compared with the committed rows of run S01.
+the same figures, and the tops' compared with run S01's rows, which the ECO
+top's sign-off run rewrote with the same figures minutes before its release
+run ended.
 
 Verdicts
 --------
@@ -93,7 +95,7 @@ Synthesized cells                              22,802        \-            14,33
 Cells added, moved by the ECO                  \-            163, 0        \-              0, 0
 Wire length                                    219,254 um    221,088 um    266,541 um      266,541 um
 Power on the workload                          42.6 mW       42.6 mW       347.2 mW        347.2 mW
-DRC: violations, markers in stock rules        0, 19,356     0, 19,711     0, 464,725          0, 465,639
+DRC: violations, markers in stock rules        0, 19,356     0, 19,711     0, 464,725      0, 465,639
 Mutants caught, all / control                  29/30, 19/20  29/30, 20/20  28/30, 19/20    28/30, 19/20
 =============================================  ============  ============  ==============  ============
 
