@@ -70,11 +70,12 @@ signoff-tops: anqing_stt-signoff anqing_stt-eco-signoff
 # make signoff, not beside it: six sign-off runs at once, four of them tops,
 # ran the machine's 47 GB out and lost a top's run (run S02).
 RELEASE_CONFIGS = stt_part stt_part-eco anqing_stt anqing_stt-eco
-RELEASE_CORES ?= 3
+RELEASE_CORES ?= $(SIGNOFF_CORES)
+RELEASE_TOP_CORES ?= $(SIGNOFF_TOP_CORES)
 release:
 	@status=0; \
 	$(MAKE) -k -j 2 release-stt_part release-stt_part-eco || status=1; \
-	$(MAKE) -k -j 2 RELEASE_CORES=$(SIGNOFF_TOP_CORES) release-anqing_stt release-anqing_stt-eco || status=1; \
+	$(MAKE) -k -j 2 RELEASE_CORES=$(RELEASE_TOP_CORES) release-anqing_stt release-anqing_stt-eco || status=1; \
 	exit $$status
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 	signoff run signoff/$*.toml --release -j $(RELEASE_CORES) --out $(BUILD)/signoff/release-$*
