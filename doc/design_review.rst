@@ -344,7 +344,10 @@ timing, by the sign-off runs or by reading the routed layouts.
        in which the ECO top's run passed ``levels`` and every other check with
        the partitions' power counted (347.22 mW). The base top's run of S02
        was killed for want of memory, so it has no verdict; its release run
-       on the same build passed ``levels``.
+       on the same build passed ``levels``. In ``make signoff`` of run S04
+       (commit ``e22ea82``), run alone, both tops passed ``levels`` and every
+       other check, with the partitions' power counted (347.19 and
+       347.22 mW).
 
 Review of the ECO plan
 ----------------------

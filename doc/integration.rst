@@ -8,20 +8,15 @@ hardened partitions (``stt_part``) and the top's own logic. Its ports, register
 map and the behaviour at them are given in the interface description. Its
 design, floorplan and budgets are given in the specification.
 
-Both revisions were built from a clean checkout and signed off in one
-``make signoff`` (run S01), and again from a clean checkout of a later commit
-(run S02), whose layouts and figures equal S01's. In run S01 each top failed
-only ``levels``, because the tops' runs were started while the partitions'
-runs, which that check reads, were still under way; the build order is fixed.
-In run S02 the partitions and the ECO top passed their sign-off, and the base
-top's run was killed for want of memory; the sign-off command's release runs
-of all four configurations passed on that build. Release 1.0 is not named
-yet. Flat timing of the whole block passes in every mode and corner in both
-revisions (run F03, repeated in run S02). The hand-off views of both revisions
-were built from these layouts, read back clean and compared with sign-off's
-constraints (runs S01 and S02). Each figure names the run record that gave
-it, and figures that rest on the partition's abstract or on the SRAM
-estimates are marked as estimates.
+Release 1.0 is commit ``e22ea82``. From a clean checkout of it, one ``make
+signoff`` (run S04) built both revisions at both levels to GDS and gave
+SIGNOFF PASS at all four configurations, with every project script passing
+and flat timing of the whole block met in every mode and corner in both
+revisions. Its layouts equal those of runs S01 and S02, whose figures it
+repeats. The hand-off views of both revisions were built from it, read back
+clean and compared with sign-off's constraints (run S04). Each figure names
+the run record that gave it, and figures that rest on the partition's
+abstract or on the SRAM estimates are marked as estimates.
 
 Hand-off
 --------
@@ -121,11 +116,11 @@ the sections below give.
      - Read-back
      - Constraints against sign-off
    * - base
-     - built (runs S01, S02)
+     - built (runs S01, S02, S04)
      - passes
      - match, largest reference gap 0.8 ps
    * - ECO
-     - built (runs S01, S02)
+     - built (runs S01, S02, S04)
      - passes
      - match, largest reference gap 1.0 ps
 

@@ -44,6 +44,15 @@ S02  d84cf83         anqing_stt  sign-off (killed; rel.    +34.5   0    +5.6   0
                                  PASS)
 S02  d84cf83         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
 S02  d84cf83         anqing_stt  ECO, sign-off (PASS)      +34.5   0    +5.6   0         0    3,832 um2
+S03  e22ea82         stt_part    sign-off (PASS)           +93.5   0    +12.4  0         0    4,636 um2
+S03  e22ea82         anqing_stt  sign-off (killed)         \-      \-   \-     0         \-   \-
+S03  e22ea82         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
+S03  e22ea82         anqing_stt  ECO, sign-off (stopped)   \-      \-   \-     0         \-   \-
+S04  e22ea82         stt_part    sign-off (PASS)           +93.5   0    +12.4  0         0    4,636 um2
+S04  e22ea82         anqing_stt  sign-off (PASS)           +34.5   0    +5.6   0         0    3,832 um2
+S04  e22ea82         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
+S04  e22ea82         anqing_stt  ECO, sign-off (PASS)      +34.5   0    +5.6   0         0    3,832 um2
+S04  e22ea82         both        flat timing, both (PASS)  +34.5   0    +5.5   \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -96,3 +105,9 @@ Records:
   release`` beside it, the top's two more DRC draws and the hand-off on that
   build: ``s02_signoff.rst``. The base top's sign-off run was killed for want
   of memory; its row gives the figures of its release run on the same build.
+- S03, ``make signoff`` from a clean checkout of ``e22ea82`` with the
+  partitions' release runs beside it: ``s03_signoff.rst``. The base top's
+  sign-off run was killed for want of memory, and the run was stopped.
+- S04, ``make signoff`` from a clean checkout of ``e22ea82`` (release 1.0),
+  run alone, with flat timing of both revisions, then the ``--release`` runs
+  and the hand-off on that build: ``s04_signoff.rst``.

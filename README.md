@@ -12,38 +12,31 @@ tile-key field form a group of their own that returns frame zero.
 
 <img src="runs/pictures/anqing_stt.png" alt="The routed top: eight partitions around the spine, the west block and the keep-out" width="480">
 
-The picture is the routed top of run S01 (commit `a41b2ab`, see `runs/`).
+The picture is the routed top of run S01 (commit `a41b2ab`, see `runs/`);
+runs S02 and S04 rebuilt that layout (the same databases, byte for byte).
 
 ## Status
 
-Run S02 is `make signoff` from a clean checkout of commit `d84cf83` with an
-empty HOME (the tops on three cores each), with `make release` (the sign-off
-command with `--release`) run beside it on the same build:
+**Release 1.0 is commit `e22ea82`.** Run S04 is `make signoff` from a clean
+checkout of that commit with an empty HOME, run alone (2 h 28 min). It built
+both revisions at both levels to GDS, the ECO included, and gave:
 
-| Configuration | What it is | `make signoff` (`--record`) | `--release` |
+| Configuration | What it is | `make signoff` (`--record`, run S04) | `--release` (run S04) |
 |---|---|---|---|
-| `stt_part` | partition, base | SIGNOFF PASS | SIGNOFF PASS |
-| `anqing_stt` | top with eight partitions, base | killed for want of memory, no verdict | SIGNOFF PASS |
-| `stt_part-eco` | partition, ECO revision | SIGNOFF PASS | SIGNOFF PASS |
-| `anqing_stt-eco` | top, ECO revision | SIGNOFF PASS | SIGNOFF PASS |
+| `stt_part` | partition, base | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `anqing_stt` | top with eight partitions, base | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `stt_part-eco` | partition, ECO revision | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `anqing_stt-eco` | top, ECO revision | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
-The base top's sign-off run was killed by the kernel 183 s after it started,
-when the four tops' runs had just started beside the partitions' release
-runs: six sign-off runs at once ran the machine's 47 GB out. Its release run
-on the same build passed all 29 checks, the record among them, and every
-figure of the other seven runs equals run S01's. The project scripts passed
-on that build (reset and scan shift simulation of both levels and both
-revisions, flat timing of the ECO revision), except the two that read the
-killed run's report, which failed on its absence: the targets script and flat
-timing of the base. Run on the base top's release run instead, both passed
-(targets 6 of 6, flat timing in every mode and corner; run S02).
-
-So all four configurations pass under the release bars on the build of a
-clean checkout, but no single `make signoff` has yet given SIGNOFF PASS at
-all four with every project script passing: in run S01 the tops failed
-`levels` on the run order (fixed in `f77ab87`), and in run S02 the base top's
-run was lost to the extra runs beside it. **Release 1.0 is not named yet**;
-it waits for one `make signoff` run alone, then `make release`.
+Every project script in it passed: the four-state reset simulation of both
+levels' RTL and netlists and of the ECO netlists, the scan shift simulation
+of both levels in both revisions, the targets script (6 of 6), and flat
+timing of each revision's whole hierarchy in every mode and corner (setup
++34.5 ps, hold +5.5 ps, every port budget row met). The sign-off command
+then ran with `--release` on the same build at all four configurations
+(SIGNOFF PASS each). The hand-off views
+of both revisions were built from it, read back clean and matched sign-off's
+constraints. Every figure equals run S01's; see `runs/s04_signoff.rst`.
 
 The RTL is frozen at commit `a4ee70e`: no RTL file has changed since. The ECO
 revision is a patch in `eco/` that the build applies to a copy of the RTL and
@@ -51,9 +44,6 @@ the bench, and a scripted stage on the base's routed partition.
 
 ## What is open
 
-- Release 1.0: one clean `make signoff` with SIGNOFF PASS at all four
-  configurations and every project script passing, then `make release` (see
-  above).
 - The DRC deck judges a sample of windows. The top's sign-off run judged 320
   of its 1,596 windows, and its draws with seeds 2 and 3 another 320 each,
   with no violation (run S02); the partition's sign-off run and two more draws judged
@@ -81,7 +71,7 @@ reasons in the record of run S01.
 
 ## Targets
 
-Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03. Run S02 (commit `d84cf83`) gave the same figures in every run that finished.
+Figures of run S04 (commit `e22ea82`, release 1.0): its sign-off runs, its targets script and its flat timing. They equal those of run S01 (commit `a41b2ab`) and its flat timing, run F03.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
@@ -94,13 +84,13 @@ Figures of run S01 (commit `a41b2ab`) and of its flat timing, run F03. Run S02 (
 | Top die area | at most 156,000 um2 | 155,686 um2, 569.2 x 273.5 um | the base's |
 | Partition setup slack at SS, signed off | 0 or more | +93.5 ps | +92.8 ps |
 | Partition hold slack, signed off | 0 or more | +12.4 ps (FF) | +12.4 ps (FF) |
-| Top setup slack at SS, signed off | 0 or more | +34.5 ps (the `--release` run; the `--record` run gave the same) | +34.5 ps (same) |
-| Top hold slack, signed off | 0 or more | +5.6 ps (FF, same runs) | +5.6 ps (FF, same runs) |
-| Flat timing across the hierarchy, every mode and corner | 0 or more, every budget row met | setup +34.5 ps, hold +5.5 ps, every row met (F03) | setup +34.5 ps, hold +5.5 ps, every row met (F03) |
-| Grouping loop slack at SS after routing | 150 ps | +329.5 ps (flat, F03) | +324.0 ps (flat, F03); the ECO stage's own: +200.4 ps with the aim's margins, +316.6 ps plain |
+| Top setup slack at SS, signed off | 0 or more | +34.5 ps | +34.5 ps |
+| Top hold slack, signed off | 0 or more | +5.6 ps (FF) | +5.6 ps (FF) |
+| Flat timing across the hierarchy, every mode and corner | 0 or more, every budget row met | setup +34.5 ps, hold +5.5 ps, every row met | setup +34.5 ps, hold +5.5 ps, every row met |
+| Grouping loop slack at SS after routing | 150 ps | +329.5 ps (flat) | +324.0 ps (flat); the ECO stage's own: +200.4 ps with the aim's margins, +316.6 ps plain |
 | Cells added plus moved by the ECO | at most 300 | \- | 163 added, none moved; no pin, outline, clock tree or top change |
 | Partition static IR drop | 0.75% | 0.417% | 0.417% |
-| Top static IR drop | 2.25% | 1.79% on VDD (12.5 mV), 1.63% on VSS; 2.21% with the partition's, of 3% | 1.79% on VDD, 1.63% on VSS |
+| Top static IR drop | 2.25% | 1.79% on VDD (12.5 mV), 1.63% on VSS; 2.20% with the partition's, of 3% (the targets script) | 1.79% on VDD, 1.63% on VSS |
 | Global-route overflow | none | 0 at both levels (the top's tightest area 106%) | the base's |
 | Partition utilization | 52% starting | 53.9% placed, 56.6% routed | 56.7% routed |
 | Top placement regions | 58% starting | 61.5% placed, 61.0% routed | the base's |
