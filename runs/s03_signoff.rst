@@ -17,7 +17,7 @@ Configuration       ``make signoff`` (``--record``)
 ``stt_part``        SIGNOFF PASS, 27 passed
 ``stt_part-eco``    SIGNOFF PASS, 28 passed
 ``anqing_stt``      killed about 300 s in (out of memory)
-``anqing_stt-eco``  stopped by hand at 04:09, with 20 checks passed so far
+``anqing_stt-eco``  stopped by hand at 04:09, before its verdict
 ==================  =====================================================
 
 The two partitions' figures equal run S01's (setup +93.5 and +92.8 ps at SS,
@@ -26,8 +26,9 @@ was killed by the kernel's out-of-memory killer at about 03:39, after
 ``size``, ``structure``, ``design``, ``placement`` and ``frozen`` had passed
 (``make[1]: *** [...: anqing_stt-signoff] Killed``). The kernel's task list at
 that moment held four sign-off processes of 3.3 to 5.9 GB (the two tops' and
-the two partitions' release runs) and 16 timing sessions of about 1.85 GB
-each, opened by the two tops' runs at seven cores each: about 47 GB in all.
+the two partitions' release runs), 12 timing sessions of about 1.85 GB each,
+opened by the two tops' runs at seven cores each, and several smaller
+processes: about 47 GB in all.
 
 So two tops at seven cores take most of the machine's memory by themselves,
 and even two partition runs beside them run it out. The cause is again the

@@ -34,9 +34,8 @@ of both levels in both revisions, the targets script (6 of 6), and flat
 timing of each revision's whole hierarchy in every mode and corner (setup
 +34.5 ps, hold +5.5 ps, every port budget row met). The sign-off command
 then ran with `--release` on the same build at all four configurations
-(SIGNOFF PASS each). The hand-off views
-of both revisions were built from it, read back clean and matched sign-off's
-constraints. Every figure equals run S01's; see `runs/s04_signoff.rst`.
+(SIGNOFF PASS each). The hand-off views of both revisions were built from it,
+read back clean and matched sign-off's constraints. Every figure equals run S01's; see `runs/s04_signoff.rst`.
 
 The RTL is frozen at commit `a4ee70e`: no RTL file has changed since. The ECO
 revision is a patch in `eco/` that the build applies to a copy of the RTL and
@@ -136,13 +135,14 @@ partition's finished run. It then runs the project's own checks (`make
 checks`: the four-state reset simulation, the scan shift simulation and the
 targets that the sign-off command does not measure; `make eco-checks`: the
 same simulations on the ECO netlists) and flat timing of each revision's whole
-hierarchy (`make flat-timing flat-timing-eco`). It takes three to four hours
-on this machine's 15 cores and needs about 30 GB of memory. Each stage is
-redone only when the content of its inputs changes. `make release` then runs
-the sign-off command with `--release` on the four configurations, on the same
-build and in folders of their own (`build/signoff/release-NAME`); a release
-run compares its figures with the record, so it cannot write the record
-itself.
+hierarchy (`make flat-timing flat-timing-eco`). Run alone on this machine's
+15 cores it took 2 h 28 min, with a peak of 29.9 GB of memory (run S04); run
+nothing beside it, since two earlier runs lost a top's sign-off run to memory
+with other runs beside them. Each stage is redone only when the content of
+its inputs changes. `make release`, run after it, runs the sign-off command
+with `--release` on the four configurations, on the same build and in folders
+of their own (`build/signoff/release-NAME`); a release run compares its
+figures with the record, so it cannot write the record itself.
 
 Other targets: `make stt_part-final stt_part-views` builds the partition to
 GDS and its timing views (about 6 minutes), `make anqing_stt-final` the top
