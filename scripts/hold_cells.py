@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# Hold cells of a routed level by the input port group on which they sit
+#
+# A report, not a check: it reads the level's final DEF, follows each input
+# port's net forward through buffers and hold cells (each with one input A and
+# one output Y), and counts the hold cells (HB*) met on the way. Each input
+# port falls in the first group whose pattern it matches.
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+GROUPS = ("req_*", "grp_*", "walk_req_*", "walk_done_*", "ctl_*", "core_rst_n", "scan_*")
+
+
+def read_def(path):
+    text = path.read_text()
+    masters = {}
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"hold_cells: {path} has no COMPONENTS section")
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
+        masters[match.group(1)] = match.group(2)
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"hold_cells: {path} has no PINS section")
+    inputs = [match.group(1) for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s.*$", section.group(1), re.M)
+              if "DIRECTION INPUT" in match.group(0)]
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"hold_cells: {path} has no NETS section")
+    net_of = {}
+    sinks = {}
+    ports = {}
+    for block in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", block)
+        if not head:
+            continue
+        net = head.group(1)
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+ ROUTED")[0]):
+            if instance == "PIN":
+                ports[pin] = net
+            else:
+                net_of[instance, pin] = net
+                sinks.setdefault(net, []).append((instance, pin))
+    return masters, net_of, sinks, ports, inputs
+
+
+def buffer_like(master):
+    return master.startswith("HB") or master.startswith("BUF")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count hold cells by input port group.")
+    parser.add_argument("def_file", type=Path)
+    arguments = parser.parse_args()
+    masters, net_of, sinks, ports, inputs = read_def(arguments.def_file)
+    if not inputs:
+        sys.exit(f"hold_cells: {arguments.def_file} has no input pin")
+    total = sum(1 for master in masters.values() if master.startswith("HB"))
+    counts = {group: [0, 0] for group in GROUPS + ("other",)}
+    seen = set()
+    for port in inputs:
+        group = next((group for group in GROUPS if fnmatch.fnmatchcase(port, group)), "other")
+        counts[group][0] += 1
+        if port not in ports:
+            sys.exit(f"hold_cells: input {port} is not in {arguments.def_file}")
+        stack = [ports[port]]
+        while stack:
+            net = stack.pop()
+            for instance, pin in sinks.get(net, []):
+                master = masters.get(instance, "")
+                if pin != "A" or not buffer_like(master) or instance in seen:
+                    continue
+                seen.add(instance)
+                if master.startswith("HB"):
+                    counts[group][1] += 1
+                if (instance, "Y") in net_of:
+                    stack.append(net_of[instance, "Y"])
+    print(f"{'group':<14}{'ports':>7}{'hold cells':>12}")
+    for group, (number, held) in counts.items():
+        print(f"{group:<14}{number:>7}{held:>12}")
+    print(f"{'on inputs':<14}{'':>7}{sum(held for _, held in counts.values()):>12}")
+    print(f"{'in the level':<14}{'':>7}{total:>12}")
+
+
+if __name__ == "__main__":
+    main()
