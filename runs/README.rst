@@ -53,6 +53,10 @@ S04  e22ea82         anqing_stt  sign-off (PASS)           +34.5   0    +5.6   0
 S04  e22ea82         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
 S04  e22ea82         anqing_stt  ECO, sign-off (PASS)      +34.5   0    +5.6   0         0    3,832 um2
 S04  e22ea82         both        flat timing, both (PASS)  +34.5   0    +5.5   \-        \-   \-
+F04  a3a0d91         both        flat timing, flow's SPEF  \-      \-   +6.1   \-        \-   \-
+R17  6122594         stt_part    GDS, flow's timing        +50.4   0    +6.0   0         \-   \-
+T16  6122594         anqing_stt  GDS, flow's timing        +15.7   0    +6.2   0         \-   \-
+F05  6122594         both        flat timing, flow's SPEF  +15.2   0    +5.8   \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -111,3 +115,8 @@ Records:
 - S04, ``make signoff`` from a clean checkout of ``e22ea82`` (release 1.0),
   run alone, with flat timing of both revisions, then the ``--release`` runs
   and the hand-off on that build: ``s04_signoff.rst``.
+- F04, R17, T16 and F05, the spine inputs' minimum delays measured on a
+  rebuild of ``a3a0d91``, set, and both levels built again:
+  ``r17_spine_minimum.rst``. Their slack is the layout tool's own, and the
+  flat sessions read the flow's SPEF (F04 at the fast corner only); none of
+  them is a sign-off run.

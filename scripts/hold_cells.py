@@ -5,6 +5,11 @@
 # port's net forward through buffers and hold cells (each with one input A and
 # one output Y), and counts the hold cells (HB*) met on the way. Each input
 # port falls in the first group whose pattern it matches.
+#
+# With --block NAME it counts instead, in a top, the hold cells whose chain of
+# buffers and hold cells ends at an input pin of an instance of block NAME,
+# by the group of that pin. A cell whose chain reaches pins of two groups
+# counts in each.
 
 import argparse
 import fnmatch
@@ -52,11 +57,44 @@ def buffer_like(master):
     return master.startswith("HB") or master.startswith("BUF")
 
 
+def block_inputs(masters, net_of, sinks, block):
+    blocks = {instance for instance, master in masters.items() if master == block}
+    if not blocks:
+        sys.exit(f"hold_cells: no instance of {block}")
+    counts = {group: [len(blocks), 0] for group in GROUPS + ("other",)}
+    for instance, master in masters.items():
+        if not master.startswith("HB"):
+            continue
+        stack = [net_of.get((instance, "Y"))]
+        seen = set()
+        groups = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for sink, pin in sinks.get(net, []):
+                if sink in blocks:
+                    groups.add(next((group for group in GROUPS if fnmatch.fnmatchcase(pin, group)), "other"))
+                elif pin == "A" and buffer_like(masters.get(sink, "")):
+                    stack.append(net_of.get((sink, "Y")))
+        for group in groups:
+            counts[group][1] += 1
+    print(f"{'group':<14}{'copies':>7}{'hold cells':>12}")
+    for group, (number, held) in counts.items():
+        print(f"{group:<14}{number:>7}{held:>12}")
+    print(f"{'in the level':<14}{'':>7}{sum(1 for master in masters.values() if master.startswith('HB')):>12}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count hold cells by input port group.")
     parser.add_argument("def_file", type=Path)
+    parser.add_argument("--block", help="count a top's hold cells by the input pin group of this block")
     arguments = parser.parse_args()
     masters, net_of, sinks, ports, inputs = read_def(arguments.def_file)
+    if arguments.block:
+        block_inputs(masters, net_of, sinks, arguments.block)
+        return
     if not inputs:
         sys.exit(f"hold_cells: {arguments.def_file} has no input pin")
     total = sum(1 for master in masters.values() if master.startswith("HB"))
