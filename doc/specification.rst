@@ -1106,40 +1106,6 @@ and 570 ps inside, for inputs and outputs alike (``walk_req_*``,
 spine input of a partition from a stage register beside the column, and
 captures each spine output in one, within the outside share.
 
-The limits give the lane and scan ports a minimum input delay of 0, and the
-partition keeps it there. A spine input, by contrast, comes from one of the
-top's stage registers, so its data cannot change before that register's
-clock-to-output and the wire after it. The partition's budget table gives
-each of these inputs a minimum delay outside: the earliest arrival that flat
-timing measured at the fast corner on the routed top of commit ``a3a0d91``,
-in both modes and over all eight copies, counted from the early clock arrival
-at the partition's reference register, less 10 ps and rounded down to 5 ps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Spine input
-     - Earliest arrival measured
-     - Minimum input delay
-   * - ``walk_req_ready``
-     - 48.3 ps
-     - 35 ps
-   * - ``walk_done_*``
-     - 41.9 ps
-     - 30 ps
-   * - ``ctl_*``
-     - 42.9 ps
-     - 30 ps
-   * - ``core_rst_n``
-     - 114.9 ps
-     - 100 ps
-
-Hold repair in the partition then pads these inputs only where a register
-inside is clocked late enough to need more. Flat timing checks every input
-row's minimum against the earliest arrival at each copy, at the slow and fast
-corners in both modes, beside the hold slack of every path across the border.
-
 The plan had given the partition's outputs only 420 ps inside, so that the
 top's wire of up to about 80 um to the column's 2:1 stage had 550 ps. The
 built SDC gives that wire 400 ps. Flat timing of the routed top with the

@@ -5,7 +5,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLAT_OUT ?= $(BUILD)/checks/flat
 FLAT_THREADS ?= 4
 FLAT_FAULT_BUDGET = tests/faults/spine_budget_tight.tcl
-FLAT_FAULT_MIN = tests/faults/spine_min_early.tcl
 
 ifndef PNR_RUN
 include tools/tools.mk
@@ -20,9 +19,7 @@ FLAT_RUN = PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/fla
 flat-timing:
 	@$(FLAT_RUN) --out $(FLAT_OUT) $(FLAT_ARGS)
 
-# Each fault must stop the check: the completion inputs cut to 20% of the
-# period, their minimum delay raised above their earliest arrival, then a
-# missing SPEF
+# Each fault must stop the check: the completion inputs cut to 20% of the period, then a missing SPEF
 flat-timing-fault:
 	@mkdir -p $(FLAT_OUT)-fault
 	@if $(FLAT_RUN) --out $(FLAT_OUT)-fault $(FLAT_ARGS) --budget $(FLAT_FAULT_BUDGET) --modes func --corners slow \
@@ -32,13 +29,6 @@ flat-timing-fault:
 	@grep -q '^flat: FAIL .*(walk_done_\* input) in func at slow' $(FLAT_OUT)-fault/budget.log \
 	  || { echo "fault: the completion inputs were not flagged"; exit 1; }
 	@echo "fault: the completion inputs over their cut budget were flagged"
-	@if $(FLAT_RUN) --out $(FLAT_OUT)-fault $(FLAT_ARGS) --budget $(FLAT_FAULT_MIN) --modes func --corners fast \
-	  > $(FLAT_OUT)-fault/minimum.log 2>&1; then cat $(FLAT_OUT)-fault/minimum.log; \
-	  echo "fault: the raised minimum delay passed"; exit 1; fi
-	@grep '^flat: FAIL' $(FLAT_OUT)-fault/minimum.log
-	@grep -q '^flat: FAIL .*(walk_done_\* input) in func at fast' $(FLAT_OUT)-fault/minimum.log \
-	  || { echo "fault: the completion inputs' early arrival was not flagged"; exit 1; }
-	@echo "fault: the completion inputs' arrival before their raised minimum delay was flagged"
 	@if $(FLAT_RUN) --out $(FLAT_OUT)-fault $(FLAT_ARGS) --part-spef $(FLAT_OUT)-fault/missing_{corner}.spef \
 	  > $(FLAT_OUT)-fault/missing.log 2>&1; then cat $(FLAT_OUT)-fault/missing.log; \
 	  echo "fault: a missing SPEF passed"; exit 1; fi

@@ -45,7 +45,7 @@ LINES = {
     "inside": re.compile(rf"inside (setup|hold) {NAME} {PATH}"),
     "clock": re.compile(rf"clock core_clk period {NUMBER} uncertainty {NUMBER}"),
     "reference": re.compile(rf"reference {NAME} {NAME} mean {NUMBER} early {NUMBER} late {NUMBER} registers (\d+)"),
-    "port": re.compile(rf"port (\d+) {NAME} (input|output) (?:untimed|{NUMBER} {NUMBER} {NUMBER}(?: {NUMBER})?)"),
+    "port": re.compile(rf"port (\d+) {NAME} (input|output) (?:untimed|{NUMBER} {NUMBER} {NUMBER})"),
     "end": re.compile(r"end"),
 }
 
@@ -54,8 +54,7 @@ def say(text):
     print(f"flat: {text}", flush=True)
 
 
-# Budget table of the partition's constraints: {pattern, direction, share in
-# percent, minimum delay outside in ps}
+# Budget table of the partition's constraints: {pattern, direction, share in percent}
 
 def read_budget(path):
     if not path.is_file():
@@ -68,11 +67,9 @@ def read_budget(path):
         if not line.strip():
             continue
         fields = line.split()
-        if len(fields) != 4 or fields[1] not in ("input", "output") or not fields[2].isdigit() \
-                or not re.fullmatch(r"\d+(\.\d+)?", fields[3]):
+        if len(fields) != 3 or fields[1] not in ("input", "output") or not fields[2].isdigit():
             raise CheckError(f"{path}: cannot parse the budget row '{line.strip()}'")
-        rows.append({"pattern": fields[0], "direction": fields[1], "share": int(fields[2]),
-                     "min": float(fields[3])})
+        rows.append({"pattern": fields[0], "direction": fields[1], "share": int(fields[2])})
     if not rows:
         raise CheckError(f"{path}: the port_budget table is empty")
     return rows
@@ -169,13 +166,10 @@ def read_figures(path, mode, corner):
         elif kind == "port":
             row, name, direction = int(values[0]), values[1], values[2]
             timed = values[3] is not None
-            if timed and (direction == "input") != (values[6] is not None):
-                raise CheckError(f"{path}:{number}: an input needs its earliest outside delay, an output has none")
             result["ports"].append({"row": row, "name": name, "direction": direction, "timed": timed,
                                     "inside": float(values[3]) if timed else None,
                                     "outside": float(values[4]) if timed else None,
-                                    "slack": float(values[5]) if timed else None,
-                                    "outside_min": float(values[6]) if timed and values[6] is not None else None})
+                                    "slack": float(values[5]) if timed else None})
         elif kind == "end":
             result["complete"] = True
     missing = [name for name in ("unannotated", "constraints", "setup", "hold", "period") if name not in result]
@@ -260,7 +254,7 @@ def main():
         check_block(inputs["part_netlist"], inputs["top_netlist"])
         say(f"partition netlist {inputs['part_netlist']} loads beside the top's")
         (arguments.out / "budget.txt").write_text(
-            "".join(f"{row['pattern']} {row['direction']} {row['share']} {row['min']:g}\n" for row in rows))
+            "".join(f"{row['pattern']} {row['direction']} {row['share']}\n" for row in rows))
 
         # One session for each mode and corner
         sessions = {}
@@ -390,37 +384,6 @@ def main():
     record("Port budgets: the worst inside share of each row over all copies (ps)")
     record(table(["mode", "corner", "row", "share", "inside", "margin", "outside", "worst port", "untimed",
                   "verdict"], body))
-    record()
-
-    # Minimum input delays against the earliest arrival outside
-    # The partition's hold repair trusts each input row's minimum delay, so the
-    # top must not bring the data earlier than that at any copy.
-    body = []
-    for (mode, corner), result in sessions.items():
-        judged = corner in JUDGED_CORNERS
-        owner = {port["name"]: port["row"] for port in result["ports"]}
-        for index, row in enumerate(rows):
-            if row["direction"] != "input":
-                continue
-            timed = [port for port in result["ports"]
-                     if port["row"] == index and owner[port["name"]] == index and port["timed"]]
-            label = f"{row['pattern']} {row['direction']}"
-            if not timed:
-                body.append([mode, corner, label, f"{row['min']:g}", "", "", "", "untimed"])
-                continue
-            earliest = min(timed, key=lambda port: port["outside_min"])
-            margin = earliest["outside_min"] - row["min"]
-            verdict = "pass" if margin >= 0 else "FAIL"
-            if not judged:
-                verdict = "info" if margin >= 0 else "info, under"
-            elif margin < 0:
-                failures.append(f"{earliest['name']} arrives {earliest['outside_min']:.1f} ps after the reference "
-                                f"clock, before the minimum input delay of {row['min']:g} ({label}) in {mode} "
-                                f"at {corner}")
-            body.append([mode, corner, label, f"{row['min']:g}", f"{earliest['outside_min']:.1f}", f"{margin:.1f}",
-                         earliest["name"], verdict])
-    record("Minimum input delays: the earliest arrival outside of each input row over all copies (ps)")
-    record(table(["mode", "corner", "row", "minimum", "earliest", "margin", "earliest port", "verdict"], body))
     record()
 
     shown = ("func", "slow") if ("func", "slow") in sessions else next(iter(sessions))

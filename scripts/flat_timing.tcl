@@ -258,12 +258,11 @@ foreach copy $copies {
         [get_full_name $reference] $mean $early($copy) $late($copy) [llength $found]]
 }
 
-# Value of a pin at its worse edge on the late or early path, or empty where
-# the pin is not timed
-proc pin_time {pin quantity pick {path max}} {
+# Late-path value of a pin at its worse edge, or empty where the pin is not timed
+proc pin_time {pin quantity pick} {
     set values {}
     foreach edge {rise fall} {
-        set value [get_property $pin ${quantity}_${path}_$edge]
+        set value [get_property $pin ${quantity}_max_$edge]
         if {[string is double -strict $value] && abs($value) < 1e20} {
             lappend values $value
         }
@@ -279,9 +278,6 @@ proc pin_time {pin quantity pick {path max}} {
 # from the reference register's late clock arrival, and an output from its
 # launching register to the pin, counted from the early arrival with no
 # reconvergence credit. Inside, outside and slack add up to the period.
-# An input's earliest arrival at its pin, counted from the reference
-# register's early clock arrival, is the outside delay that its minimum input
-# delay stands for.
 set channel [open $::env(FLAT_BUDGET)]
 set rows [split [string trim [read $channel]] \n]
 close $channel
@@ -300,21 +296,13 @@ foreach row $rows {
                 continue
             }
             if {$direction eq "input"} {
-                set earliest [pin_time $pin arrival min min]
-                if {$earliest eq ""} {
-                    puts $figures "port $row_index $name $direction untimed"
-                    continue
-                }
                 set inside [expr {$period + $late($copy) - $required}]
                 set outside [expr {$arrival - $late($copy)}]
-                set outside_min [expr {$earliest - $early($copy)}]
-                puts $figures [format "port %d %s %s %.1f %.1f %.1f %.1f" $row_index $name $direction \
-                    $inside $outside $slack $outside_min]
             } else {
                 set inside [expr {$arrival - $early($copy) + $uncertainty}]
                 set outside [expr {$period + $early($copy) - $required - $uncertainty}]
-                puts $figures [format "port %d %s %s %.1f %.1f %.1f" $row_index $name $direction $inside $outside $slack]
             }
+            puts $figures [format "port %d %s %s %.1f %.1f %.1f" $row_index $name $direction $inside $outside $slack]
             if {$worst eq "" || $inside > [lindex $worst 1]} {
                 set worst [list $pin $inside]
             }

@@ -25,39 +25,11 @@ value = "cells_added + cells_moved"
 max = 300
 
 # Spine, clock and reset ports take the budget table of the constraints, whose
-# inside share is the same 60% of the period as the lane ports'. A spine input
-# comes from a stage register of the top, and the table gives it a minimum
-# delay outside as measured, less a margin, of up to 100 ps (core_rst_n; the
-# specification, section Spine budgets). The entries after this one hold the
-# other spine inputs to their own minimums, and the lane and scan ports to 0.
+# inside share is the same 60% of the period as the lane ports'
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.1, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "walk_req_*"
-modes = ["func"]
-input_ns = [0.035, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "walk_done_*"
-modes = ["func"]
-input_ns = [0.03, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "ctl_*"
-modes = ["func"]
-input_ns = [0.03, 0.4]
+input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -80,35 +52,10 @@ output_ns = [0.0, 0.42]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# In shift the spine inputs keep the minimums that they have in func.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.1, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "walk_req_*"
-modes = ["shift"]
-input_ns = [0.035, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "walk_done_*"
-modes = ["shift"]
-input_ns = [0.03, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "ctl_*"
-modes = ["shift"]
-input_ns = [0.03, 4.0]
+input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
