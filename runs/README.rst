@@ -57,6 +57,14 @@ F04  a3a0d91         both        flat timing, flow's SPEF  \-      \-   +6.1   \
 R17  6122594         stt_part    GDS, flow's timing        +50.4   0    +6.0   0         \-   \-
 T16  6122594         anqing_stt  GDS, flow's timing        +15.7   0    +6.2   0         \-   \-
 F05  6122594         both        flat timing, flow's SPEF  +15.2   0    +5.8   \-        \-   \-
+S05  6122594         stt_part    sign-off (FAIL, sdc)      +128.1  0    +12.0  0         0    4,598 um2
+S05  6122594         stt_part    ECO, sign-off (FAIL, sdc) +127.2  0    +12.0  \-        0    4,617 um2
+S05  6122594         anqing_stt  sign-off (stopped)        \-      \-   \-     0         \-   \-
+S06  a873d5f         stt_part    sign-off (PASS)           +128.1  0    +12.0  0         0    4,598 um2
+S06  a873d5f         stt_part    ECO, sign-off (PASS)      +127.2  0    +12.0  \-        0    4,617 um2
+S06  a873d5f         anqing_stt  sign-off (FAIL, electr.)  +16.0   0    +4.6   0         0    3,762 um2
+S06  a873d5f         anqing_stt  ECO, sign-off (FAIL)      +16.0   0    +4.6   0         0    3,762 um2
+S06  a873d5f         both        flat timing, both (PASS)  +12.3   0    +3.9   \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -120,3 +128,8 @@ Records:
   ``r17_spine_minimum.rst``. Their slack is the layout tool's own, and the
   flat sessions read the flow's SPEF (F04 at the fast corner only); none of
   them is a sign-off run.
+- S05 and S06, ``make signoff`` of the spine inputs' minimum delays:
+  ``s05_signoff.rst`` and ``s06_signoff.rst``. S05 failed the partitions'
+  ``sdc`` check on the project's own sign-off configurations and was stopped;
+  S06 signed off both partitions, and both tops failed ``port_buffers``. The
+  change was then taken back, so these layouts are not those of ``main``.

@@ -102,5 +102,22 @@ path in the flat session is an AXI4 input, ``axi_arready`` into
 ``u_axi_master/stage_ready``, which carries two hold buffers of 58 and 37 ps
 and is captured by a register that the tree clocks 100 ps before the mean; it
 lies wholly in the top, so the partition's constraints reach it only through
-a different outcome of the top's flow. Run S05 signs both levels off from a
-clean checkout of ``6122594``.
+a different outcome of the top's flow.
+
+What followed
+-------------
+
+Run S05, ``make signoff`` of ``6122594``, failed both partitions' ``sdc``
+check, since the project's sign-off configurations still held every input's
+minimum delay to 0 (``s05_signoff.rst``). Run S06, of ``a873d5f``, which mends
+them, signed off both partitions, but both tops failed the ``electrical``
+check's ``port_buffers`` item (``s06_signoff.rst``): in the rebuilt top, the
+placement stage's repair had replaced the port buffer of ``axi_arready`` by
+another buffer, and the stitch stage's repair removed that one, so that the
+pin drove two gates; the routing stage's repair later added an OAI21 on it. In
+the top of ``a3a0d91`` the same pin drives its port buffer from placement to
+the end. ``axi_arready`` is the rebuilt top's worst setup path, and nothing in
+the top's flow holds a port buffer against a repair that removes buffers for
+setup. Commit ``a5e5199`` took the change back; a next attempt needs the top's
+flow to keep its port buffers (for example, with ``set_dont_touch`` on them
+after ``buffer_ports``) before the minimums return.

@@ -34,3 +34,8 @@ passed, ``slack``, ``drc``, ``gatesim``, ``mutants`` and ``ir`` among them.
 The tops' runs could then not give a signed-off result, so the run was
 stopped. The next commit gives that entry the spine inputs' minimums, each
 group its own; the layouts do not change.
+
+With the mended configurations, ``signoff run signoff/stt_part.toml --only
+sdc`` on the same partition layout, built in the working checkout at
+``6122594`` (its DEF, netlist and timing views equal run S06's byte for
+byte), passed 20 of 20 items before run S06 was started.

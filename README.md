@@ -37,6 +37,13 @@ then ran with `--release` on the same build at all four configurations
 (SIGNOFF PASS each). The hand-off views of both revisions were built from it,
 read back clean and matched sign-off's constraints. Every figure equals run S01's; see `runs/s04_signoff.rst`.
 
+After release 1.0, the partition's spine inputs were given minimum input
+delays measured from the top (commit `6122594`, runs R17, S05 and S06; see
+`runs/r17_spine_minimum.rst` and `runs/s06_signoff.rst`). Both partitions
+signed off with them, but the rebuilt top lost a port buffer in its repairs
+and failed sign-off, so the change was taken back. Every file that the build
+reads is again that of release 1.0, and its sign-off is run S04's.
+
 The RTL is frozen at commit `a4ee70e`: no RTL file has changed since. The ECO
 revision is a patch in `eco/` that the build applies to a copy of the RTL and
 the bench, and a scripted stage on the base's routed partition.
@@ -55,7 +62,12 @@ None of them is a sign-off item:
 - The spine inputs of the partition keep a minimum input delay of 0, where the
   closure plan takes each one's minimum from the top's launching register as
   measured. About 130 of the partition's 6,396 hold cells sit on spine inputs
-  (run R16); most of the others sit inside, at the SRAM inputs.
+  (run R16); most of the others sit inside, at the SRAM inputs. One attempt
+  set the minimums from flat timing and took one copy's hold cells on the
+  spine inputs, at both levels, from 142 to 75 (run R17), but its rebuilt top
+  failed sign-off's `port_buffers` item, since the top's repairs had taken
+  the port buffer off `axi_arready` (run S06). It was taken back; a next
+  attempt needs the top's flow to keep its port buffers through repair.
 - The base bench's `desc_update` run fails at one seed in 40 (seeds 13 and 16
   have failed): its first counted descriptor write can arrive while partition
   3 takes a request only every eighth cycle. The RTL behaves as specified; the
@@ -65,8 +77,13 @@ None of them is a sign-off item:
 
 Also noticed and left as they are: the top's tightest routing area, at the
 west end of the spine, is at 106% of what detailed routing can fill in the
-global route (overflow 0), and the mutants that survive are listed with their
-reasons in the record of run S01.
+global route (overflow 0); the mutants that survive are listed with their
+reasons in the record of run S01; nothing in the top's flow holds a port
+buffer against its repairs, which the layout of release 1.0 survived and
+run S06's did not; and the lane inputs, whose minimum input delay is 0 by the
+limits, carry about 2,770 hold cells a copy, some 2,270 inside the partition
+and 500 at the top (run R17's build of commit `a3a0d91`, whose build inputs
+are release 1.0's).
 
 ## Targets
 
