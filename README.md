@@ -35,7 +35,8 @@ timing of each revision's whole hierarchy in every mode and corner (setup
 +34.5 ps, hold +5.5 ps, every port budget row met). The sign-off command
 then ran with `--release` on the same build at all four configurations
 (SIGNOFF PASS each). The hand-off views of both revisions were built from it,
-read back clean and matched sign-off's constraints. Every figure equals run S01's; see `runs/s04_signoff.rst`.
+read back clean and matched sign-off's constraints. Every figure equals run
+S01's; see `runs/s04_signoff.rst`.
 
 After release 1.0, the partition's spine inputs were given minimum input
 delays measured from the top (commit `6122594`, runs R17, S05 and S06; see
@@ -52,9 +53,9 @@ the bench, and a scripted stage on the base's routed partition.
 
 - The DRC deck judges a sample of windows. The top's sign-off run judged 320
   of its 1,596 windows, and its draws with seeds 2 and 3 another 320 each,
-  with no violation (run S02); the partition's sign-off run and two more draws judged
-  up to 117 of its 195 (run S01). The draws may share windows, and the rest
-  are not judged.
+  with no violation (run S02); the partition's sign-off run and two more
+  draws judged up to 117 of its 195 (run S01). The draws may share windows,
+  and the rest are not judged.
 
 `signoff/pending` lists the other open items with their figures and causes.
 None of them is a sign-off item:
