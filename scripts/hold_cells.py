@@ -17,40 +17,42 @@ import re
 import sys
 from pathlib import Path
 
+from check_targets import InputError, section
+
 GROUPS = ("req_*", "grp_*", "walk_req_*", "walk_done_*", "ctl_*", "core_rst_n", "scan_*")
 
 
 def read_def(path):
     text = path.read_text()
+    try:
+        components = section(text, "COMPONENTS", path)
+        pins = section(text, "PINS", path)
+        nets = section(text, "NETS", path)
+    except InputError as error:
+        sys.exit(f"hold_cells: {error}")
     masters = {}
-    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not section:
-        sys.exit(f"hold_cells: {path} has no COMPONENTS section")
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
-        masters[match.group(1)] = match.group(2)
-    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
-    if not section:
-        sys.exit(f"hold_cells: {path} has no PINS section")
-    inputs = [match.group(1) for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s.*$", section.group(1), re.M)
-              if "DIRECTION INPUT" in match.group(0)]
-    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        sys.exit(f"hold_cells: {path} has no NETS section")
+    for statement in components:
+        match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        if match:
+            masters[match.group(1)] = match.group(2)
+    inputs = [re.match(r"-\s+(\S+)", statement).group(1) for statement in pins
+              if re.search(r"\+\s+DIRECTION\s+INPUT\b", statement)]
     net_of = {}
     sinks = {}
     ports = {}
-    for block in section.group(1).split(";"):
-        head = re.match(r"\s*-\s+(\S+)", block)
-        if not head:
-            continue
-        net = head.group(1)
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+ ROUTED")[0]):
+    for statement in nets:
+        net = re.match(r"-\s+(\S+)", statement).group(1)
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+ ROUTED")[0]):
             if instance == "PIN":
                 ports[pin] = net
             else:
                 net_of[instance, pin] = net
                 sinks.setdefault(net, []).append((instance, pin))
     return masters, net_of, sinks, ports, inputs
+
+
+def group_of(name):
+    return next((group for group in GROUPS if fnmatch.fnmatchcase(name, group)), "other")
 
 
 def buffer_like(master):
@@ -75,7 +77,7 @@ def block_inputs(masters, net_of, sinks, block):
             seen.add(net)
             for sink, pin in sinks.get(net, []):
                 if sink in blocks:
-                    groups.add(next((group for group in GROUPS if fnmatch.fnmatchcase(pin, group)), "other"))
+                    groups.add(group_of(pin))
                 elif pin == "A" and buffer_like(masters.get(sink, "")):
                     stack.append(net_of.get((sink, "Y")))
         for group in groups:
@@ -101,7 +103,7 @@ def main():
     counts = {group: [0, 0] for group in GROUPS + ("other",)}
     seen = set()
     for port in inputs:
-        group = next((group for group in GROUPS if fnmatch.fnmatchcase(port, group)), "other")
+        group = group_of(port)
         counts[group][0] += 1
         if port not in ports:
             sys.exit(f"hold_cells: input {port} is not in {arguments.def_file}")
