@@ -233,8 +233,8 @@ axi_arid          4      out   the walk's pending-walk table index
 axi_arlen         8      out   always 0, one beat
 axi_arsize        3      out   always 3, eight bytes
 axi_arburst       2      out   always 1, INCR
-axi_arcache       4      out   always 0
-axi_arprot        3      out   always 0
+axi_arcache       4      out   always ``0b1111``, write-back, read- and write-allocate
+axi_arprot        3      out   always 0, an unprivileged, secure data access
 axi_rvalid        1      in    read data valid
 axi_rready        1      out   read data ready, always high outside reset
 axi_rdata         64     in    read data
@@ -259,8 +259,9 @@ access other than a word access, an access to an address not listed below, and
 any access except to ``ID`` while the core domain is in reset, receive an ERROR
 response. Every register except ``ID`` lives in the core domain, so each access
 to one takes a few wait states for the crossing. A write to a read-only
-register completes with OKAY and changes nothing. HREADYOUT is high during
-reset and idle cycles get a zero-wait OKAY, as AMBA requires.
+register completes with OKAY and changes nothing. HREADYOUT is high at every
+``fab_clk`` edge that samples ``ahb_hresetn`` low, the first included, and idle
+cycles get a zero-wait OKAY, as AMBA requires.
 
 A write to ``DESC_CFG``, ``DESC_BASE`` or ``CTRL`` holds the bus in wait states
 until the block has drained, and draining needs every SM to take its groups. An

@@ -143,6 +143,10 @@ A fab reset while the core domain runs has these effects:
 * The AHB slave and the fab half of the bridge restart. The bridge's holding
   registers have no reset and the fab reset drops only the request, so a
   register write in flight is applied whole or not at all.
+* ``ahb_hreadyout`` is high from the instant the synchronized fab reset
+  asserts, so every ``fab_clk`` edge that samples ``ahb_hresetn`` low sees it
+  high, the first one included, as AHB-Lite asks of every slave in reset. The
+  slave's registers take their reset values at that first edge.
 * After the reset, the fab half runs a clear handshake before it raises any new
   request. It waits until the core half has reported, through a synchronizer,
   for eight ``fab_clk`` cycles in a row, that it sees the request low and has
@@ -473,6 +477,12 @@ whose ready is itself a register. ``axi_arready`` arrives late, since L2 takes
 550 ps of the period, and it then selects only the last multiplexer in front of
 the address register. Every R beat is registered at the pins before the walker
 sees it. ``axi_rready`` is high whenever the core domain is out of reset.
+
+Every read is one aligned 8-byte INCR beat (ARLEN 0, ARSIZE 3, ARBURST INCR)
+of write-back, read- and write-allocate memory (ARCACHE ``0b1111``), so that L2
+may answer the walk from its cache, and an unprivileged, secure data access
+(ARPROT 0). A Device or Normal Non-cacheable type would send every walk to
+memory, past the L2 latency on which the pending-walk table is sized.
 
 Completion bus
 ~~~~~~~~~~~~~~

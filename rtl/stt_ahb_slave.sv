@@ -47,6 +47,7 @@ module stt_ahb_slave (
   logic        legal;
   logic        id_access;
   logic        launch;
+  logic        hreadyout_q;
 
   // Capture the address phase
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -79,11 +80,15 @@ module stt_ahb_slave (
   assign bridge_addr = addr_q[8:2];
   assign bridge_write = write_q;
 
+  // Hold HREADYOUT high from the instant the reset asserts, since rst_n does
+  // so at once and the sequencer's registers follow only at the next edge
+  assign ahb_hreadyout = hreadyout_q | !rst_n;
+
   // Sequence the data phase from registers
   always_ff @(posedge fab_clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      hreadyout_q <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
     end else begin
@@ -91,7 +96,7 @@ module stt_ahb_slave (
         IDLE: begin
           ahb_hresp <= 1'b0;
           if (take) begin
-            ahb_hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
             state <= DECODE;
           end
         end
@@ -101,7 +106,7 @@ module stt_ahb_slave (
             ahb_hresp <= 1'b1;
             state <= ERROR;
           end else if (id_access) begin
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             if (!write_q) begin
               ahb_hrdata <= ID_VALUE;
             end
@@ -124,7 +129,7 @@ module stt_ahb_slave (
 
         BRIDGE: begin
           if (bridge_done) begin
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             if (!write_q) begin
               ahb_hrdata <= bridge_rdata;
             end
@@ -137,7 +142,7 @@ module stt_ahb_slave (
 
         // Second cycle of the ERROR response
         default: begin
-          ahb_hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
           state <= IDLE;
         end
       endcase

@@ -102,13 +102,15 @@ module stt_axi_master
   assign axi_arvalid = arvalid_q & rst_sync_n;
   assign axi_rready = rready_q & rst_sync_n;
 
-  // Drive the fixed fields of a single 8-byte beat
+  // Drive the fixed fields of a single 8-byte INCR beat of write-back,
+  // read- and write-allocate memory, which L2 may answer from its cache, read
+  // as an unprivileged, secure data access
   assign axi_araddr = {araddr_q, 3'b000};
   assign axi_arlen = 8'd0;
   assign axi_arsize = 3'd3;
   assign axi_arburst = 2'd1;
-  assign axi_arcache = 4'd0;
-  assign axi_arprot = 3'd0;
+  assign axi_arcache = 4'b1111;
+  assign axi_arprot = 3'b000;
 
   // Capture every beat at the pins, keeping the bit that SLVERR and DECERR share
   always_ff @(posedge core_clk) begin

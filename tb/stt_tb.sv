@@ -1088,7 +1088,97 @@ module stt_tb;
              outcome);
     bench::wait_cycles(12);
     release_core_reset();
+    bench::wait_cycles(40);
+    sweep_fab_resets();
     bench::finish_run();
+  endtask
+
+  // start one access and return at the fab_clk edge that takes its address phase
+  task automatic fab_access(bit write, logic [11:0] address, logic [31:0] data, output int ticket);
+    ticket = bench::queue_access(write, address, data, 3'd2);
+    do begin
+      @(posedge fab_clk);
+    end while (!(ahb_hsel && ahb_htrans[1] && ahb_hreadyout && ahb_haddr == address));
+  endtask
+
+  // run one access and give the number of fab_clk edges at which HREADYOUT was
+  // low in its data phase
+  task automatic fab_access_waits(bit write, logic [11:0] address, logic [31:0] data, output int waits);
+    int ticket;
+    int status;
+    logic [31:0] rdata;
+    fab_access(write, address, data, ticket);
+    waits = 0;
+    @(posedge fab_clk);
+    while (!ahb_hreadyout) begin
+      waits++;
+      @(posedge fab_clk);
+    end
+    bench::wait_access(ticket, status, rdata);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("the access to %03h ended with response %0d without a reset", address, status));
+    end
+  endtask
+
+  // Sweep a fab reset across the data phase of one access: for each k, fab_rst_n
+  // falls a set time before the (k + 1)-th fab_clk edge after the address phase.
+  // The AHB master checks HREADYOUT at every edge that samples ahb_hresetn low.
+  task automatic fab_reset_sweep(string what, bit write, logic [11:0] address, logic [31:0] data, output int caught);
+    int waits;
+    int ticket;
+    int status;
+    logic [31:0] rdata;
+    real before_edge;
+    bit waiting;
+    fab_access_waits(write, address, data, waits);
+    $display("cycle %0d: %s takes %0d wait states; a fab reset swept across them", cycle, what, waits);
+    caught = 0;
+    for (int k = 0; k <= waits + 1; k++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        before_edge = offset == 0 ? 0.8 : 2.0;
+        fab_access(write, address, data, ticket);
+        repeat (k) @(posedge fab_clk);
+        #(fab_period - before_edge);
+        waiting = !ahb_hreadyout;
+        fab_rst_n = 0;
+        if (waiting) begin
+          caught++;
+        end
+        repeat (3) @(posedge fab_clk);
+        #(0.4);
+        fab_rst_n = 1;
+        bench::wait_access(ticket, status, rdata);
+        if (waiting && status != AHB_ABORTED) begin
+          fail($sformatf("%s cut off by a fab reset in its wait state %0d ended with response %0d", what, k, status));
+        end
+        while (!ahb_hresetn) begin
+          @(posedge fab_clk);
+        end
+      end
+    end
+    // An access after a fab reset can wait longer than the first, so ask only
+    // that the resets caught the access waiting as often as it had wait states.
+    if (caught < waits) begin
+      fail($sformatf("the fab resets caught %s in a wait state %0d times, fewer than its %0d wait states", what, caught, waits));
+    end
+  endtask
+
+  // fab resets across the wait states of a register read and of a descriptor write
+  task automatic sweep_fab_resets();
+    int caught;
+    logic [31:0] data;
+    fab_reset_sweep("a HIT_COUNT read", 0, REG_HIT_COUNT, 0, caught);
+    $display("cycle %0d: %0d fab resets caught the read in a wait state", cycle, caught);
+
+    // Write the value that DESC_CFG[6] holds, so that each write cut off by the
+    // reset leaves it the same whether it was applied or dropped.
+    fab_reset_sweep("a DESC_CFG[6] write", 1, bench::cfg_address(6), desc_cfg[6], caught);
+    $display("cycle %0d: %0d fab resets caught the write in a wait state", cycle, caught);
+    bench::read_register(bench::cfg_address(6), data);
+    if (data != desc_cfg[6]) begin
+      fail($sformatf("DESC_CFG[6] reads %08h after writes of its own value were cut off, expected %08h", data, desc_cfg[6]));
+    end
+    desc_known[6] = 1;
   endtask
 
   // inject errors, then retry clean

@@ -25,7 +25,6 @@ module stt_tb_ahb
   bit data_busy;
   bit error_started;
   bit was_in_reset;
-  bit reset_at_last_edge;
   bit armed;
 
   initial begin
@@ -43,7 +42,6 @@ module stt_tb_ahb
     data_busy = 0;
     error_started = 0;
     was_in_reset = 1;
-    reset_at_last_edge = 1;
     armed = 0;
   end
 
@@ -120,13 +118,13 @@ module stt_tb_ahb
   // observe each rising edge
   always @(posedge fab_clk) begin
     if (!ahb_hresetn) begin
-      if (armed && reset_at_last_edge && !ahb_hreadyout) begin
-        fail("HREADYOUT is low during the AHB reset");
+      // AHB-Lite: during reset all slaves must ensure that HREADYOUT is HIGH,
+      // the first edge that samples the reset included
+      if (ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("HREADYOUT is %b at a fab_clk edge with ahb_hresetn low", ahb_hreadyout));
       end
-      reset_at_last_edge = 1;
       armed = 1;
     end else if (armed) begin
-      reset_at_last_edge = 0;
 
       // end the data phase
       if (data_busy) begin

@@ -62,6 +62,17 @@ module stt_tb_l2
     return $sformatf("ARADDR %010h ARID %0d", address, id);
   endfunction
 
+  // Every read is one aligned 8-byte INCR beat of write-back, read- and
+  // write-allocate memory (ARCACHE 0b1111), which L2 may answer from its cache,
+  // as an unprivileged, secure data access (ARPROT 0b000)
+  function automatic void check_fixed_fields();
+    if (axi_arlen !== 8'd0 || axi_arsize !== 3'd3 || axi_arburst !== 2'd1 || axi_arcache !== 4'b1111 || axi_arprot !== 3'b000 ||
+        axi_araddr[2:0] !== 3'd0) begin
+      fail($sformatf("ARVALID with ARLEN %0d ARSIZE %0d ARBURST %0d ARCACHE %b ARPROT %b, %s", axi_arlen, axi_arsize, axi_arburst, axi_arcache,
+                     axi_arprot, read_text(axi_araddr, axi_arid)));
+    end
+  endfunction
+
   // take one read address
   function automatic void take_address();
     logic [39:0] address;
@@ -71,10 +82,6 @@ module stt_tb_l2
     address = axi_araddr;
     id = axi_arid;
     page = address[39:12];
-    if (axi_arlen != 0 || axi_arsize != 3 || axi_arburst != 1 || axi_arcache != 0 || axi_arprot != 0 || address[2:0] != 0) begin
-      fail($sformatf("AR with ARLEN %0d ARSIZE %0d ARBURST %0d ARCACHE %0d ARPROT %0d, %s", axi_arlen, axi_arsize, axi_arburst, axi_arcache,
-                     axi_arprot, read_text(address, id)));
-    end
     if (busy[id]) begin
       fail($sformatf("ARID in use by an outstanding read: %s", read_text(address, id)));
     end
@@ -194,6 +201,9 @@ module stt_tb_l2
       if (address_waiting && (!axi_arvalid || axi_araddr != waiting_address || axi_arid != waiting_id)) begin
         fail($sformatf("AR changed before it was taken: %s became ARVALID %0d %s", read_text(waiting_address, waiting_id), axi_arvalid,
                        read_text(axi_araddr, axi_arid)));
+      end
+      if (axi_arvalid) begin
+        check_fixed_fields();
       end
       address_waiting = axi_arvalid && !axi_arready;
       waiting_address = axi_araddr;
