@@ -54,7 +54,7 @@ Review of the plan
        recorded with misses.
    * - 4
      - A two-level walk needs two reads, so at one AR per cycle it peaks at half
-       a walk per cycle. With L2 slower than 12 cycles, even one-level walks fall
+       a walk per cycle. With L2 slower than 10 cycles, even one-level walks fall
        below one per cycle with 16 entries.
      - Medium
      - The walk target holds for one-level walks with an 8-cycle L2. Two-level

@@ -225,8 +225,8 @@ Clocks and resets
        and in phase with ``fab_clk``.
    * - ``fab_clk``
      - in
-     - The AHB-Lite clock, 400 MHz, asynchronous to ``core_clk`` in functional
-       operation.
+     - The AHB-Lite clock, up to 400 MHz, asynchronous to ``core_clk`` in
+       functional operation.
    * - ``core_rst_n``
      - in
      - The core reset, asynchronous assertion. The same signal must be the

@@ -62,6 +62,8 @@ Directory          ``(dir_base << 12) + 8 * key[23:9]``   64 bits: ``[27:0]`` le
 Leaf               ``(leaf_page << 12) + 4 * key[8:0]``   32 bits: ``[27:0]`` frame, ``[28]`` resident, ``[31]`` valid
 =================  =====================================  ==========================================
 
+Addresses wrap at 2\ :sup:`40`.
+
 One leaf read is one 64-bit beat at ``(leaf_page << 12) + 8 * key[8:1]`` and
 returns both entries of the line, the even entry in bits ``[31:0]``.
 A directory read is one beat at the directory entry's address.
@@ -157,6 +159,8 @@ cache sweep that follows every reset (256 cycles), during a sweep started by
 the top, the core reset reaches each partition through registered stages, so
 the lane ports of a partition in column c (partitions c and c + 4) stop
 within c + 2 cycles after ``core_rst_n`` falls, 5 cycles at most, and ``req_ready`` rises no earlier than 256 cycles after it rises.
+The last transfer on either port can take place at the (c + 2)-th rising edge
+of ``core_clk`` after the fall, and a request taken after the fall is lost.
 
 Walks and completions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +215,7 @@ Port              Width  Dir   Meaning
 ================  =====  ====  =============================================================
 core_clk          1      in    core clock, 1.0 GHz
 core_rst_n        1      in    core reset and the AXI interface's ``ARESETn``, active low
-fab_clk           1      in    register bus clock, 400 MHz, asynchronous to ``core_clk``
+fab_clk           1      in    register bus clock, up to 400 MHz, asynchronous to ``core_clk``
 fab_rst_n         1      in    register bus reset request, active low
 ahb_hresetn       1      out   ``HRESETn`` for the AHB-Lite bus, from the slave's reset synchronizer
 ahb_hsel          1      in    slave select
@@ -236,7 +240,7 @@ axi_arburst       2      out   always 1, INCR
 axi_arcache       4      out   always ``0b1111``, write-back, read- and write-allocate
 axi_arprot        3      out   always 0, an unprivileged, secure data access
 axi_rvalid        1      in    read data valid
-axi_rready        1      out   read data ready, always high outside reset
+axi_rready        1      out   read data ready
 axi_rdata         64     in    read data
 axi_rid           4      in    read ID
 axi_rresp         2      in    read response; SLVERR and DECERR are errors
@@ -248,8 +252,8 @@ scan_out          16     out   scan chain outputs
 ================  =====  ====  =============================================================
 
 Reads are issued at most one a cycle, and every ID is in use by at most one
-read at a time. Beats may return in any order. ``axi_rready`` is high whenever
-the core domain is out of reset.
+read at a time. Beats may return in any order. ``axi_rready`` is low while
+``core_rst_n`` is low and rises within five ``core_clk`` cycles after it rises.
 
 Registers
 ---------
@@ -259,9 +263,10 @@ access other than a word access, an access to an address not listed below, and
 any access except to ``ID`` while the core domain is in reset, receive an ERROR
 response. Every register except ``ID`` lives in the core domain, so each access
 to one takes a few wait states for the crossing. A write to a read-only
-register completes with OKAY and changes nothing. HREADYOUT is high at every
-``fab_clk`` edge that samples ``ahb_hresetn`` low, the first included, and idle
-cycles get a zero-wait OKAY, as AMBA requires.
+register completes with OKAY and changes nothing. A word access to ``ID`` never
+waits for the bridge or its clear handshake and gets OKAY, in a core reset too.
+HREADYOUT is high at every ``fab_clk`` edge that samples ``ahb_hresetn`` low,
+the first included, and idle cycles get a zero-wait OKAY, as AMBA requires.
 
 A write to ``DESC_CFG``, ``DESC_BASE`` or ``CTRL`` holds the bus in wait states
 until the block has drained, and draining needs every SM to take its groups. An

@@ -150,7 +150,8 @@ A fab reset while the core domain runs has these effects:
 * After the reset, the fab half runs a clear handshake before it raises any new
   request. It waits until the core half has reported, through a synchronizer,
   for eight ``fab_clk`` cycles in a row, that it sees the request low and has
-  no operation running. New AHB accesses are held in wait states until then.
+  no operation running. New AHB accesses to registers other than ``ID`` are
+  held in wait states until then.
 
 Modes
 ~~~~~
@@ -463,11 +464,18 @@ valid completes the same way, with the error bit set but not counted.
 
 An entry of a one-level walk is held for the L2 latency plus 4 cycles: 3 from
 allocation to the AR handshake and 1 for the completion register after the
-beat. The plan estimated the same 4 cycles of overhead. Sixteen entries then
-sustain one new walk per cycle with an L2 latency of up to 12 cycles. The walk
-target is measured for one-level walks with an L2 that answers in 8 cycles. A
-two-level walk needs two reads, so that kind peaks at half a walk per cycle,
-and its rate is recorded only, as is the rate with a slower L2.
+beat. The plan estimated the same 4 cycles of overhead. A freed entry is
+allocated again two cycles later, since the free count is registered, the 4:1
+stage grants into its grant register in the next cycle, and the table allocates
+in the cycle after the grant. An entry therefore serves one walk every L2
+latency plus 6 cycles, and sixteen entries sustain one new walk per cycle with
+an L2 latency of up to 10 cycles. With every partition missing on distinct
+lines under cached directory entries, ``axi_arready`` high and L2 answering in
+a fixed time, the bench measured over 1,000 cycles 100% at 10 cycles, 94.1% (16
+of 17) at 11 and 88.8% (16 of 18) at 12 (run B02). The walk target is measured
+for one-level walks with an L2 that answers in 8 cycles. A two-level walk needs
+two reads, so that kind peaks at half a walk per cycle, and its rate is
+recorded only, as is the rate with a slower L2.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -476,7 +484,8 @@ The walker hands each read to a two-entry staging buffer in the AXI4 master,
 whose ready is itself a register. ``axi_arready`` arrives late, since L2 takes
 550 ps of the period, and it then selects only the last multiplexer in front of
 the address register. Every R beat is registered at the pins before the walker
-sees it. ``axi_rready`` is high whenever the core domain is out of reset.
+sees it. ``axi_rready`` is low while ``core_rst_n`` is low and rises within
+five ``core_clk`` cycles after it rises.
 
 Every read is one aligned 8-byte INCR beat (ARLEN 0, ARSIZE 3, ARBURST INCR)
 of write-back, read- and write-allocate memory (ARCACHE ``0b1111``), so that L2

@@ -133,3 +133,6 @@ Records:
   ``sdc`` check on the project's own sign-off configurations and was stopped;
   S06 signed off both partitions, and both tops failed ``port_buffers``. The
   change was then taken back, so these layouts are not those of ``main``.
+- B01 and B02, bench runs, not layout runs: the bus ports' new bench checks
+  against the RTL before the mend of ``527cdb1``, and the walk rate with L2 at
+  8 to 12 cycles: ``b01_bus_bench.rst``.
