@@ -65,6 +65,11 @@ S06  a873d5f         stt_part    ECO, sign-off (PASS)      +127.2  0    +12.0  \
 S06  a873d5f         anqing_stt  sign-off (FAIL, electr.)  +16.0   0    +4.6   0         0    3,762 um2
 S06  a873d5f         anqing_stt  ECO, sign-off (FAIL)      +16.0   0    +4.6   0         0    3,762 um2
 S06  a873d5f         both        flat timing, both (PASS)  +12.3   0    +3.9   \-        \-   \-
+S07  5061d4e         stt_part    sign-off (PASS)           +93.5   0    +12.4  0         0    4,636 um2
+S07  5061d4e         anqing_stt  sign-off (PASS)           +20.9   0    +4.6   0         0    3,734 um2
+S07  5061d4e         stt_part    ECO, sign-off (PASS)      +92.8   0    +12.4  \-        0    4,655 um2
+S07  5061d4e         anqing_stt  ECO, sign-off (PASS)      +20.9   0    +4.6   0         0    3,734 um2
+S07  5061d4e         both        flat timing, both (PASS)  +14.2   0    +4.6   \-        \-   \-
 ===  ==============  ==========  ========================  ======  ===  =====  ========  ===  =========
 
 Records:
@@ -133,6 +138,11 @@ Records:
   ``sdc`` check on the project's own sign-off configurations and was stopped;
   S06 signed off both partitions, and both tops failed ``port_buffers``. The
   change was then taken back, so these layouts are not those of ``main``.
+- S07, ``make signoff`` from a clean checkout of ``5061d4e``, which lays out
+  the top anew with the walk reads' memory type and HREADYOUT in a fab reset
+  mended, with flat timing of both revisions, then the ``--release`` runs,
+  the hand-off and a further DRC draw of the top on that build:
+  ``s07_signoff.rst``.
 - B01 and B02, bench runs, not layout runs: the bus ports' new bench checks
   against the RTL before the mend of ``527cdb1``, and the walk rate with L2 at
   8 to 12 cycles: ``b01_bus_bench.rst``.

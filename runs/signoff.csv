@@ -2,35 +2,35 @@ name,figure,value
 anqing_stt,bench_group_rate_pct,100
 anqing_stt,bench_hit_latency_cycles,6
 anqing_stt,bench_walk_rate_pct,100
-anqing_stt,cell_area_um2,3831.62
+anqing_stt,cell_area_um2,3734.36
 anqing_stt,core_area_um2,154310
 anqing_stt,die_area_um2,155686
 anqing_stt,excepted_endpoints,164
 anqing_stt,exceptions,9
-anqing_stt,hold_slack_ns,0.005604
+anqing_stt,hold_slack_ns,0.004554
 anqing_stt,max_delays_ns,1
 anqing_stt,period_ns,1
-anqing_stt,power_mw,347.194
-anqing_stt,setup_slack_ns,0.034547
-anqing_stt,synth_cells,14334
+anqing_stt,power_mw,347.146
+anqing_stt,setup_slack_ns,0.020929
+anqing_stt,synth_cells,14342
 anqing_stt,timed_endpoints,37468
-anqing_stt,wire_length_um,266541
+anqing_stt,wire_length_um,266444
 anqing_stt-eco,bench_group_rate_pct,100
 anqing_stt-eco,bench_hit_latency_cycles,6
 anqing_stt-eco,bench_walk_rate_pct,100
-anqing_stt-eco,cell_area_um2,3831.62
+anqing_stt-eco,cell_area_um2,3734.36
 anqing_stt-eco,core_area_um2,154310
 anqing_stt-eco,die_area_um2,155686
 anqing_stt-eco,excepted_endpoints,164
 anqing_stt-eco,exceptions,9
-anqing_stt-eco,hold_slack_ns,0.005604
+anqing_stt-eco,hold_slack_ns,0.004554
 anqing_stt-eco,max_delays_ns,1
 anqing_stt-eco,period_ns,1
-anqing_stt-eco,power_mw,347.221
-anqing_stt-eco,setup_slack_ns,0.034547
-anqing_stt-eco,synth_cells,14334
+anqing_stt-eco,power_mw,347.174
+anqing_stt-eco,setup_slack_ns,0.020929
+anqing_stt-eco,synth_cells,14342
 anqing_stt-eco,timed_endpoints,37468
-anqing_stt-eco,wire_length_um,266541
+anqing_stt-eco,wire_length_um,266444
 stt_part,bench_group_rate_pct,100
 stt_part,bench_hit_latency_cycles,6
 stt_part,bench_walk_rate_pct,100
