@@ -58,7 +58,7 @@ R17  6122594         stt_part    GDS, flow's timing        +50.4   0    +6.0   0
 T16  6122594         anqing_stt  GDS, flow's timing        +15.7   0    +6.2   0         \-   \-
 F05  6122594         both        flat timing, flow's SPEF  +15.2   0    +5.8   \-        \-   \-
 S05  6122594         stt_part    sign-off (FAIL, sdc)      +128.1  0    +12.0  0         0    4,598 um2
-S05  6122594         stt_part    ECO, sign-off (FAIL, sdc) +127.2  0    +12.0  \-        0    4,617 um2
+S05  6122594         stt_part    ECO sign-off (FAIL, sdc)  +127.2  0    +12.0  \-        0    4,617 um2
 S05  6122594         anqing_stt  sign-off (stopped)        \-      \-   \-     0         \-   \-
 S06  a873d5f         stt_part    sign-off (PASS)           +128.1  0    +12.0  0         0    4,598 um2
 S06  a873d5f         stt_part    ECO, sign-off (PASS)      +127.2  0    +12.0  \-        0    4,617 um2
