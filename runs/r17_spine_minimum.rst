@@ -1,5 +1,5 @@
 R17: the spine inputs' minimum delays taken from the top as measured
-===================================================================
+====================================================================
 
 Until commit ``a3a0d91`` every input of the partition had a minimum input
 delay of 0, the lane and scan ports because the limits ask for it and the

@@ -1,5 +1,5 @@
 S06: make signoff of the spine inputs' minimum delays
-====================================================
+=====================================================
 
 A clean clone of commit ``a873d5f``, with ``build/`` a link to an empty
 folder, ran ``make signoff`` with an empty HOME from 15:30 to 18:24:19, and exited with status 2, the tops having failed.
