@@ -128,9 +128,7 @@ Slack figures are sign-off's, at the slow corner with 5% derates and the
 specification's uncertainty. The SRAM power behind the power and drop figures
 is the specification's estimate of 3.0 and 2.0 mW per macro, and the SRAMs'
 timing views have a typical corner only, so their paths carry a 10% derate.
-The DRC deck judges a sample of windows: 39 of the partition's 195 and 320 of
-the top's 1,596 in the sign-off run, two more draws of the partition's (run
-S01) and two more of the top's (run S07), each with no violation.
+The DRC row's sample of windows is under "What is open".
 
 ## Using the repository
 
@@ -153,18 +151,18 @@ the machine's load). It runs:
 base's routed partition, and runs the sign-off command with `--record` on the
 four configurations: the two partitions on three cores each while the tops are
 built, then the two tops on seven cores each, since a top's run reads its
-partition's finished run. It then runs the project's own checks (`make
-checks`: the four-state reset simulation, the scan shift simulation and the
-targets that the sign-off command does not measure; `make eco-checks`: the
-same simulations on the ECO netlists) and flat timing of each revision's whole
-hierarchy (`make flat-timing flat-timing-eco`). On this machine's 15 cores
-it took 2 h 28 min in run S04 and 1 h 22 min in run S07, with a peak of
-31.4 GB of memory; run nothing heavy beside it, since two earlier runs lost a
-top's sign-off run to memory with other runs beside them. Each stage is redone only when the content of
-its inputs changes. `make release`, run after it, runs the sign-off command
+partition's finished run. It then runs the project's own checks (`make checks`:
+the four-state reset simulation, the scan shift simulation and the targets that
+the sign-off command does not measure; `make eco-checks`: the same simulations
+on the ECO netlists) and flat timing of each revision's whole hierarchy (`make
+flat-timing flat-timing-eco`). On this machine's 15 cores it took 2 h 28 min in
+run S04 and 1 h 22 min in run S07, with a peak of 31.4 GB of memory; run
+nothing heavy beside it, since two earlier runs lost a top's sign-off run to
+memory with other runs beside them. Each stage is redone only when the content
+of its inputs changes. `make release`, run after it, runs the sign-off command
 with `--release` on the four configurations, on the same build and in folders
-of their own (`build/signoff/release-NAME`); a release run compares its
-figures with the record, so it cannot write the record itself.
+of their own (`build/signoff/release-NAME`); a release run compares its figures
+with the record, so it cannot write the record itself.
 
 Other targets: `make stt_part-final stt_part-views` builds the partition to
 GDS and its timing views (about 6 minutes), `make anqing_stt-final` the top
