@@ -256,8 +256,8 @@ Resets, gives what each does. The effects that you see at the chip are these:
   returns frame zero, not resident.
 * While the core domain is in reset, any register access except one to
   ``ID`` gets an ERROR response.
-* After a fab reset, AHB accesses wait in wait states until the register bridge
-  has cleared, and the core domain runs on.
+* After a fab reset, AHB accesses to registers other than ``ID`` wait in wait
+  states until the register bridge has cleared, and the core domain runs on.
 
 The raw resets are asynchronous and have no budget. Each is bounded to one
 ``core_clk`` period to its synchronizer, and the reset synchronizers' flops stay

@@ -333,8 +333,8 @@ Core reset alone                                              every partition, t
                                                               arrives; groups in flight are lost; the caches are swept
 First request after a core reset                              waits for the sweep (``req_ready`` low for 256 cycles)
 Fab reset alone                                               the core domain runs on; a register write in flight is applied
-                                                              whole or not at all; the next access waits until the bridge
-                                                              has cleared
+                                                              whole or not at all; the next access to a register other than
+                                                              ``ID`` waits until the bridge has cleared
 First AHB access after a fab reset                            the bus leaves reset with ``ahb_hresetn``, on the same edge as
                                                               the slave, so the first address phase is taken
 AHB access while the core domain is in reset                  ERROR response, except for ``ID``
