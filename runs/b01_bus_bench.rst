@@ -53,9 +53,10 @@ B02: walk rate with L2 at 8 to 12 cycles
 The ``workload`` run (seed 2) measures new walks per cycle at the AXI port over
 1,000 cycles, with every partition missing on distinct lines under cached
 directory entries, ``axi_arready`` always high and L2 answering in 8 cycles.
-In a scratch copy of ``527cdb1``, a four-line change to the bench let a plusarg set the
-latency of that window (``latency_min`` from ``+walk_latency``, and
-``latency_max`` equal to it), and the run was made at five latencies:
+In a scratch copy of ``527cdb1``, a four-line change to the bench let a
+plusarg set the latency of that window (``latency_min`` from
+``+walk_latency``, and ``latency_max`` equal to it), and the run was made at
+five latencies:
 
 ===========  ===================  ============
 L2 latency   New walks in 1,000   Walk rate
